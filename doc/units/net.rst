@@ -189,7 +189,7 @@ frame arrives, and the verdict is taken when RX_DV falls.
        1,500 (0 to 1,472 bytes of data)
    * - UDP
      - destination port 50000, UDP length equal to total length less 20,
-       1 to 528 payload bytes, UDP checksum zero or good
+       1 to 1,472 payload bytes, UDP checksum zero or good
 
 Frames are 64 to 1,518 bytes with FCS. An echo request is copied from byte
 38 (identifier, sequence and data) into the reply queue with the reply's ICMP
@@ -197,11 +197,12 @@ checksum, which is the request's checksum updated for the type change from 8
 to 0. A UDP payload is copied from byte 42 into the request queue with the
 sender's MAC, IP and port. Copying starts one byte ahead when the header
 checks pass and the queue has a free slot, or two for an echo copy of more
-than 753 bytes. The packet is committed only if the final verdict accepts the
-frame. An ARP request is queued as a reply record when its frame ends. The
-MAC takes up to 15 cycles after RX_DV falls to finish a frame and misses a
-frame whose SFD comes sooner, which the 20 bytes of a sender's gap and
-preamble rule out.
+than 753 bytes. A UDP payload of more than 528 bytes is copied only up to its
+17th byte (section 2.2). The packet is committed only if the final verdict
+accepts the frame. An ARP request is queued as a reply record when its frame
+ends. The MAC takes up to 15 cycles after RX_DV falls to finish a frame and
+misses a frame whose SFD comes sooner, which the 20 bytes of a sender's gap
+and preamble rule out.
 
 1.4 Queues
 ----------
@@ -351,8 +352,8 @@ following table.
    * - ``DROP_LENGTH``
      - shorter than 64 or longer than 1,518 bytes; IP total length outside
        the frame; UDP length not equal to IP length less 20; UDP payload of
-       0 or more than 528 bytes; echo data over 1,472 bytes; a copy cut short
-       by the end of the frame
+       0 bytes; echo data over 1,472 bytes; a copy cut short by the end of
+       the frame
    * - ``DROP_HEADER``
      - IPv4 version or header length other than 4 and 5, a fragment, a bad
        IP, ICMP or UDP checksum
@@ -369,7 +370,21 @@ address, are ignored without a drop count. A response longer than 528 bytes
 is taken from the engine to its last byte, dropped and counted in
 ``DROP_RESPONSE``.
 
-2.2 Queue errors
+2.2 Over-long requests
+----------------------
+
+The longest request is 528 bytes (16 header bytes and 64 operations), which
+is the limit of the request queue. A UDP payload of 529 to 1,472 bytes for
+port 50000 is accepted like any other and its first 17 bytes are queued as
+the request, so the engine sees the header and one more byte. The rest of
+the payload is discarded, but the UDP checksum is still checked over all of
+it. Because no operation count gives a length of 17, the engine treats the
+cut request as malformed. It answers status 3 with the header echoed and no
+operations, and executes nothing (Beam-Loss Digitizer Interface, section
+2.6). A payload with another magic or with bit 7 of the command set gets no
+answer, as at any length. The frame counts in none of the drop counters.
+
+2.3 Queue errors
 ----------------
 
 A word with one bit in error is corrected on every read and repaired by the
@@ -380,7 +395,7 @@ reaches the engine with the wrong bytes, and the engine's own checks decide.
 An uncorrectable header word 0 costs only its own packet: the slot is skipped
 and the next packet is read from the next slot.
 
-2.3 Domain resets
+2.4 Domain resets
 -----------------
 
 A queue is cleared when either of its sides is reset, and neither side takes a
@@ -748,7 +763,7 @@ registers.
 6 Reset of One Domain
 =====================
 
-Section 2.3 lists what a reset of one domain alone does at the ports. No port
+Section 2.4 lists what a reset of one domain alone does at the ports. No port
 accepts a transfer while the logic behind it is in reset: ``rx_packet_valid``
 and ``tx_packet_ready`` are low in a ``ctrl_clk`` reset, ``tx_byte_read``,
 ``tx_frame_done`` and ``reg_ready`` are low in an ``eth_tx_clk`` reset, and

@@ -14,6 +14,12 @@ package net_pkg;
   localparam int SLOT_POINTER_BITS = QUEUE_SLOT_BITS + 1;
   localparam int FIFO_HEADER_WORDS = 5;
   localparam int REG_PAYLOAD_MAX   = 528;                // 16 + 64 * 8
+  localparam int UDP_PAYLOAD_MAX   = 1472;               // in a 1,518-byte frame
+
+  // A request longer than REG_PAYLOAD_MAX is cut to this many bytes. No
+  // operation count gives 16 + 8 count = 17, so the engine answers the cut
+  // request with status 3 and executes none of it.
+  localparam int REG_CUT_BYTES     = 17;
   localparam int ICMP_DATA_MAX     = 1472;
   localparam int ICMP_COPY_MAX     = ICMP_DATA_MAX + 4;  // identifier and sequence ride along
   localparam int EVENT_PAYLOAD     = 1056;

@@ -422,6 +422,7 @@ module net_rx
   logic        port_good;
   logic        icmp_length_good;
   logic        udp_range_good;
+  logic        udp_long;
   logic [15:0] udp_expected;
   logic [16:0] frame_needed;
 
@@ -432,7 +433,8 @@ module net_rx
     protocol_is_udp  <= (protocol == PROTOCOL_UDP);
     port_good        <= (destination_port == REG_UDP_PORT);
     icmp_length_good <= (total_length >= 16'd28) && (total_length <= 16'(28 + ICMP_DATA_MAX));
-    udp_range_good   <= (total_length > 16'd28) && (total_length <= 16'(28 + REG_PAYLOAD_MAX));
+    udp_range_good   <= (total_length > 16'd28) && (total_length <= 16'(28 + UDP_PAYLOAD_MAX));
+    udp_long         <= (total_length > 16'(28 + REG_PAYLOAD_MAX));
     udp_expected     <= total_length - 16'd20;
     frame_needed     <= ip_end + 17'd4;
   end
@@ -448,7 +450,7 @@ module net_rx
                    && common_good && ip_static_good && ip_sum == 16'hFFFF && protocol_is_udp
                    && port_good && udp_range_good && datagram_length == udp_expected;
     icmp_length <= LENGTH_BITS'(total_length - 16'd24);
-    udp_length  <= LENGTH_BITS'(datagram_length - 16'd8);
+    udp_length  <= udp_long ? LENGTH_BITS'(REG_CUT_BYTES) : LENGTH_BITS'(datagram_length - 16'd8);
   end
 
   // Verdict at the end of the frame, in two register stages. The frame

@@ -127,8 +127,17 @@ task automatic test_udp_rx();
   for (int i = 0; i < 3; i++) check_packet(2 + i, 500 + i, 10 + i, HOST_PORT);
   stall_percent = 0;
 
+  // longer than any request, cut to 17 bytes
+  build_udp(REG_UDP_PORT, 529, 3);
+  phy.send_frame();
+  build_udp(REG_UDP_PORT, 1472, 21);
+  phy.send_frame();
+  wait_packets(7, 80);
+  check_packet(5, 17, 3, HOST_PORT);
+  check_packet(6, 17, 21, HOST_PORT);
+
   // refused datagrams
-  build_udp(REG_UDP_PORT, 529, 3);                     phy.send_frame();   // length
+  build_udp(REG_UDP_PORT, 0, 3);                       phy.send_frame();   // length
   build_udp(16'd50002, 20, 4);                          phy.send_frame();   // port
   build_udp(REG_UDP_PORT, 20, 5, 8'h46);                phy.send_frame();   // options
   build_udp(REG_UDP_PORT, 20, 6, 8'h45, 16'h2000);      phy.send_frame();   // fragment
@@ -141,12 +150,12 @@ task automatic test_udp_rx();
   build_udp(REG_UDP_PORT, 33, 20);
   put16(40, 16'h0000);
   phy.send_frame();
-  wait_packets(6, 40);
-  check(packet_count == 6, $sformatf("%0d packets delivered, expected 6", packet_count));
-  check_packet(5, 33, 20, HOST_PORT);
+  wait_packets(8, 40);
+  check(packet_count == 8, $sformatf("%0d packets delivered, expected 8", packet_count));
+  check_packet(7, 33, 20, HOST_PORT);
 
   settle_counters();
-  expect_register(16'h204C, 13, "FRAMES_RECEIVED");
+  expect_register(16'h204C, 15, "FRAMES_RECEIVED");
   expect_register(16'h2054, 1, "DROP_LENGTH");
   expect_register(16'h2058, 4, "DROP_HEADER");
   expect_register(16'h2060, 1, "DROP_PORT");
