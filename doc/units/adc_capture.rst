@@ -581,7 +581,9 @@ table.
        The buffer valid bits clear, so ``sample_valid`` drops within four
        ``sample_clk`` cycles. Taps, positions, settings and the calibration
        stay, so the frame is searched again after the reset and samples return
-       at the same latency. ``sclk`` keeps running.
+       at the same latency. The marker has no reset and keeps its level, so
+       the read side sees no mark until the frame is locked again, and no
+       alarm is raised. ``sclk`` keeps running.
    * - ``sample_reset``
      - ``sample_valid`` low during the reset. The read pointer, a measurement
        in progress and the alarm clear, while the kept quarter, choice and
@@ -810,20 +812,24 @@ with ``PLANT`` set, which corrupts one expected value.
      - Verilator
      - the same alignment, then the measurement, bit-exact samples and
        residues, and a reset of each domain with an access in the first cycle
-       after the ``sclk`` reset
+       after the ``sclk`` reset and no phase alarm after either reset
    * - ``capture_latency``
      - Verilator
      - eight frame phases over the period and one in the step window, each on
        both divider start edges, with resets of each domain, both together,
-       two clock restarts and a relock: bit-exact samples and 8 cycles from
-       the reference edge everywhere, 8 from the plain pin cycle outside the
-       step window and 7 inside it
+       two clock restarts and a relock: bit-exact samples, no phase alarm,
+       and 8 cycles from the reference edge everywhere, 8 from the plain pin
+       cycle outside the step window and 7 inside it
    * - ``capture_phase``
      - Verilator
      - a transition 20 ps before a rising edge at commissioning and 20 ps
        after it on reload: the unpinned reload reads one cycle later, the
        pinned one keeps the commissioning latency. A drift of 6.5 ns raises
        the alarm, the falling-edge synchronizer is chosen and no sample moves
+
+In both tests the ``sclk`` reset alone starts two ``sample_clk`` periods
+after a rising marker, where a marker cleared by the reset would give an early
+falling mark.
 
 ``capture_fourstate`` runs with ``SCAN_DWELL`` at 2, three compares per tap,
 to stay short. The ADC model's jitter is uniform over 80 ps, so only the two

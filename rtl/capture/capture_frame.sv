@@ -57,9 +57,23 @@ module capture_frame_copy
     next.expected = frame_pattern(next.epoch) ^ {4{next.polarity}};
   end
 
+  // The marker has no reset. Clearing it at a domain reset would be a
+  // transition at an arbitrary time, which the kept synchronizer reports as
+  // a phase alarm and answers with a new measurement.
+  frame_state_t state_q;
+  logic         marker_q = 1'b0;
+
   always_ff @(posedge clk or posedge reset)
-    if (reset) state <= '0;
-    else       state <= next;
+    if (reset) state_q <= '0;
+    else       state_q <= next;
+
+  always_ff @(posedge clk)
+    marker_q <= next.marker;
+
+  always_comb begin
+    state        = state_q;
+    state.marker = marker_q;
+  end
 
 endmodule
 

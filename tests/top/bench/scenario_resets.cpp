@@ -319,6 +319,37 @@ void adc_clock_reset(Bench& bench, PortWatch& watch, Report& report) {
 }
 
 // ----------------------------------------------------------------------------
+// Permit through a ctrl reset
+// ----------------------------------------------------------------------------
+// Specification 3.3, ctrl row: "In sample, the clock monitor flags fall, so
+// the permit drops and is disarmed", and at the ports "permit low, and it
+// needs a re-arm after the monitor flags return at the end of the first good
+// window (25.6 us)".
+void ctrl_reset_permit(Bench& bench, Report& report, size_t edges_before, Time reset_seen) {
+  const auto& changes = bench.permit_changes;
+  const bool fell = changes.size() > edges_before && !changes[edges_before].level;
+  report.check(fell && changes[edges_before].time >= reset_seen && changes[edges_before].time - reset_seen <= 50 * kNs,
+               "permit fell when the ctrl reset started");
+
+  const Time limit = bench.now() + 100 * kUs;
+  std::optional<uint32_t> status;
+  do {
+    status = bench.read(kControlStatus, report);
+  } while (status && !(*status & 8) && bench.now() < limit);
+  if (!report.check(status && (*status & 8), "sample_clk monitor flag back after the ctrl reset")) return;
+  if (fell)
+    report.note(format("  permit fell %.0f ns after the reset started, monitor flag read as set %.1f us after it",
+                       to_ns(changes[edges_before].time - reset_seen), to_ns(bench.now() - reset_seen) / 1000));
+
+  const auto permit = bench.read(blm::reg::kPermitStatus, report);
+  report.check(permit && (*permit & 3) == 0, hex("permit low and disarmed once the flag is back, PERMIT_STATUS",
+                                                  permit ? *permit : 0));
+  report.check(!bench.permit() && changes.size() == edges_before + 1, "permit pin low until re-armed");
+  if (bench.rearm(report))
+    report.check(bench.run_until([&] { return bench.permit(); }, 2 * kUs), "permit high after the re-arm");
+}
+
+// ----------------------------------------------------------------------------
 // Network-side domains: the first frame after the release
 // ----------------------------------------------------------------------------
 // eth and ctrl resets free every session (RP-2), so a request sent in the
@@ -358,7 +389,9 @@ void network_reset(Bench& bench, PortWatch& watch, Report& report, Domain domain
 
   const blm::Bytes first = next_request(bench, {{false, 0, card_map::kIdentity, 0}});
   bool seen = false, sent = false;
+  Time reset_seen = -1;
   watch.on_release = [&] {
+    if (in_reset() && !seen) reset_seen = bench.now();
     if (in_reset()) seen = true;
     if (seen && !sent && !in_reset()) {
       bench.host->send_udp(card_map::kHostPort, blm::kRegisterPort, first);
@@ -383,9 +416,9 @@ void network_reset(Bench& bench, PortWatch& watch, Report& report, Domain domain
     report.check(bench.host->arp_replies == arp_replies, "ARP request on the wire at the eth reset ignored");
   else
     report.check(!straddling_answered, "request on the wire at the ctrl reset dropped");
-  report.check(bench.permit() == permit_before && bench.permit_changes.size() == permit_edges,
-               "permit pin unchanged by the " + name +
-                   " reset (Specification 3.3; Beam Permit section 7 has a ctrl reset drop it)");
+  if (domain == kDomainEth)
+    report.check(bench.permit() == permit_before && bench.permit_changes.size() == permit_edges,
+                 "permit pin unchanged by the eth reset");
 
   if (!bench.open_session(report)) return;
   report.check(((bench.session >> 8) & 0xFF) == ((*before + 1) & 0xFF),
@@ -397,6 +430,10 @@ void network_reset(Bench& bench, PortWatch& watch, Report& report, Domain domain
   const auto ip = bench.read(kEventIp, report);
   report.check(ip && *ip == card_map::kHostIp, "event destination kept through the reset");
   if (domain == kDomainEth) forgive_cut_frame(bench, report, name);
+  if (domain == kDomainCtrl) {
+    report.check(permit_before, "permit high before the ctrl reset");
+    ctrl_reset_permit(bench, report, permit_edges, reset_seen);
+  }
 }
 
 // ----------------------------------------------------------------------------

@@ -377,10 +377,15 @@ module tb_capture;
     wait_ns(3000.0);
   endtask
 
-  // register access in the first sclk cycle after the domain reset ends
+  // The reset starts two periods after a rising marker, once both
+  // synchronizers have seen it, so a marker cleared by the reset would be a
+  // falling mark two cycles early. A register access follows in the first
+  // sclk cycle after the reset ends.
   task automatic sclk_reset_pulse();
     logic [31:0] value;
     logic [7:0]  status;
+    @(posedge dut.marker[0]);
+    wait_ns(25.0);
     sclk_request = 1'b1;
     wait_ns(300.0);
     sclk_request = 1'b0;
@@ -394,6 +399,16 @@ module tb_capture;
     sample_request = 1'b1;
     wait_ns(300.0);
     sample_request = 1'b0;
+  endtask
+
+  // a reset, restart or relock reuses the kept phase and raises no alarm
+  logic alarm_free = 1'b0;
+
+  task automatic check_no_alarm(input string name);
+    logic [31:0] value;
+    read_register(REG_PHASE_STATUS, value);
+    if (value[7] || value[23:16] != 0)
+      fail($sformatf("phase alarm after the %s, PHASE_STATUS %h", name, value));
   endtask
 
   localparam int EVENT_SAMPLE_RESET = 0;
@@ -429,6 +444,7 @@ module tb_capture;
     wait_ns(2000.0);
     wait_valid(200.0, name);
     check_for(3.0);
+    if (alarm_free) check_no_alarm(name);
   endtask
 
   // --------------------------------------------------------------------------
@@ -489,6 +505,7 @@ module tb_capture;
         check_spi_read();
         read_lanes();
         if (scenario == "align") begin
+          alarm_free = 1'b1;
           wait_measured();
           wait_valid(100.0, "measurement");
           check_for(20.0);
@@ -501,6 +518,7 @@ module tb_capture;
       end
 
       else if (scenario == "latency") begin
+        alarm_free = 1'b1;
         program_adc_words();
         align_unit();
         read_lanes();
