@@ -1126,8 +1126,10 @@ Processor and Sample Registers, section 7.5).
 A setting built with a voter in front of each copy's own flop, as
 ``tmr_setting`` does, measures 7.1 LUT4 per bit, because the vote and the write
 multiplexer need five inputs per copy. That form is kept for single registers
-and must not be used for banks. The channel settings bus is as wide as one
-channel's settings, so an apply loads all nine words of a channel in one cycle.
+and must not be used for banks. The channel settings are split over three
+banks by field group, and an apply loads each group of a channel in one cycle,
+timed to the sample pipeline (Channel Processor and Sample Registers,
+section 7.6).
 
 7.3 Placement regions
 ---------------------

@@ -326,11 +326,11 @@ The staging set records the master that wrote it and a written mask of its
 nine words. A staging write from the owner sets its bit in the mask. A write
 from any other master clears the mask, sets only its own bit and makes that
 master the owner. ``APPLY`` is accepted only from the owner with all nine
-bits set. It then clears the mask, and in the next cycle copies copy ``k`` of
-the staging set into copy ``k`` of the selected channel, all nine words at
-once. Any other apply is
-answered with status 3 and changes nothing. The outcomes are listed in the
-following table.
+bits set. It then clears the mask and copies copy ``k`` of the staging set into
+copy ``k`` of the selected channel in three field groups, timed so that every
+sample is processed wholly with the old set or wholly with the new one
+(section 7.6). Any other apply is answered with status 3 and changes nothing.
+The outcomes are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ output of the channel and changes once a microsecond.
 7.5 Setting banks
 -----------------
 
-The settings are held in three ``tmr_setting_bank`` instances, listed in the
+The settings are held in five ``tmr_setting_bank`` instances, listed in the
 following table.
 
 .. list-table::
@@ -454,10 +454,20 @@ following table.
      - 20
      - staging write
      - ``sample_regs``, 148 stored bits
-   * - ``applied_bank``
+   * - ``baseline_bank``
      - 16
-     - 148
-     - accepted ``APPLY``
+     - 20
+     - accepted ``APPLY``, hold level and shift
+     - ``settings_voted`` of the channel
+   * - ``coefficient_bank``
+     - 16
+     - 108
+     - accepted ``APPLY``, ``c0`` to ``c5``
+     - ``settings_voted`` of the channel
+   * - ``threshold_bank``
+     - 16
+     - 20
+     - accepted ``APPLY``, threshold
      - ``settings_voted`` of the channel
    * - ``mask_bank``
      - 2
@@ -499,7 +509,7 @@ following table, against the 100 us (8,000 cycles) required for every copy.
    * - Bank
      - Cycles a pass
      - Time at 80 MHz
-   * - ``applied_bank``
+   * - each applied bank
      - 96
      - 1.2 us
    * - ``stage_bank``
@@ -532,10 +542,84 @@ The cost per stored bit is listed in the following table for the 16-word,
      - 0.97
      - 3.07
 
-A bank whose consumer does not vote every bit needs one more LUT4 per bit for
-the vote. ``tmr_setting`` needs about 6 LUT4 per bit in its three copies,
-because every copy flop takes a five-input function, and a readback
-multiplexer beside it.
+The applied settings take three such banks rather than one, so that each
+field group of an apply has its own write strobe. The two extra sequencers,
+decoders and sets of word enables cost about 470 LUT4. A bank whose consumer
+does not vote every bit needs one more LUT4 per bit for the vote.
+``tmr_setting`` needs about 6 LUT4 per bit in its three copies, because every
+copy flop takes a five-input function, and a readback multiplexer beside it.
+
+7.6 Apply timing
+----------------
+
+An accepted ``APPLY`` writes the settings of the channel in three field
+groups. Each group reaches the channel in the cycle in which the first sample
+of the new set reaches the register whose value it is used with, so every
+sample is processed wholly with the old set or wholly with the new one. That
+first sample is the one on ``sample_data`` two cycles after the ``reg_valid``
+of the ``APPLY``. The groups are listed in the following table, with cycle 0
+the ``reg_valid`` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 20
+
+   * - Fields
+     - Bank
+     - Used with
+     - New from cycle
+   * - hold level, shift
+     - ``baseline_bank``
+     - input register, in the baseline update
+     - 3
+   * - ``c0`` to ``c5``
+     - ``coefficient_bank``
+     - pre-added pairs, at the multipliers
+     - 5
+   * - threshold
+     - ``threshold_bank``
+     - full sum, at the compare
+     - 8
+
+The delays of the second and third group after the first are
+``COEF_APPLY_DELAY`` (``BASELINE_STAGES``, 2 cycles) and
+``THRESHOLD_APPLY_DELAY`` (``BASELINE_STAGES + FIR_STAGES - 1``, 5 cycles) of
+``channel_pkg``, so they follow any change of the stage counts. The sample
+path and its latencies in section 3 are unchanged. A set applied before the
+step of the first new sample (``Channel::apply`` of the reference model)
+gives the same outputs, bit for bit.
+
+The apply pipeline is held in ``sample_regs_copy``. Each of its five stages
+loads the vote of the stage before it in the three copies, so an upset lasts
+one cycle. Each copy strobes only its own copy of each bank, so an upset of a
+strobe writes one copy, which the channel's vote masks and the scrubber
+repairs. The channel number and the coefficients and threshold of the later
+groups are held in each copy from the cycle of the first group until the
+third group is written. In every other cycle they reload from the request
+and the staging set, so they need no scrubber. A staging write that follows
+the answer of the ``APPLY`` at once therefore changes the staging set but not
+the set being applied.
+
+The pipeline and the held fields have no reset. A sample domain reset that
+begins in cycle 3 or later lets an accepted ``APPLY`` finish, and the channel
+gets the whole new set. A reset that begins in cycles 0 to 2 drops the
+``APPLY``, and the channel keeps its old set.
+
+The answer still comes in cycle 3, and a read of the applied words returns
+the channel's vote. A read whose ``reg_valid`` falls in cycles 4 to 6 could
+therefore return the old threshold with the new coefficients. The bridge
+handshake of the control unit needs several synchronizer delays in each
+direction before the next access reaches the domain, so such a read cannot
+occur through the bridge.
+
+``tests/unit/channel_applymix`` runs ``sample_regs`` with two channels against
+the reference model. It applies sets at 24 cycle offsets across the pipeline
+depth relative to a full-scale step: zero coefficients with a low threshold,
+which must never trip, a tripping set after a quiet one, whose first trip must
+fall exactly on the first new sample, and random sets on random full-scale
+samples. Every difference, full sum, over flag and decimated sum of both
+channels must equal the model. It also resets the domain 0 to 8 cycles after
+an ``APPLY`` and checks that the channel ends with one whole set.
 
 8 Protected Bits
 ================
@@ -576,12 +660,20 @@ three flops.
      - 6
      - \-
      - 1
-   * - Bank sequencers (applied, staging, masks)
-     - 21
+   * - Apply pipeline
+     - 5
+     - \-
+     - 1
+   * - Held channel, coefficients and threshold of an apply
+     - 132
+     - \-
+     - 1
+   * - Bank sequencers (three applied banks, staging, masks)
+     - 37
      - \-
      - 1
    * - Total
-     - 535
+     - 688
      - 2,548
      -
 
@@ -593,7 +685,8 @@ filter history and the pipeline, so both ``over`` flags fall and both
 ``blind`` flags rise. The first sum after the reset is flagged. In
 ``sample_regs`` it clears the staging owner, the written mask, the request
 strobes and ``REARM_COUNT``, drops an access in progress and restarts the
-bank sequencers at word 0 of copy a. Staged words, applied settings and the
+bank sequencers at word 0 of copy a. An ``APPLY`` in progress finishes or is
+dropped as section 7.6 describes. Staged words, applied settings and the
 masks keep their values, since they return to their reset values only at
 configuration. An access in the first cycle after the release is answered
 normally.
@@ -620,8 +713,8 @@ with a carry cell counted as two LUT4.
      - 6
      - 16
    * - ``sample_regs``
-     - 4,087
-     - 8,153
+     - 4,615
+     - 8,612
      - 0
      - 1
 
@@ -629,5 +722,7 @@ In a channel the three baseline copies take 62 LUT4 each and the two flag
 circuits 43 each. The largest parts of the channel level are the residue
 logic (about 300 LUT4), the five adders of the products (174), the setting
 voters (128), the increment shifter (about 100) and the five pre-adders (80).
-In ``sample_regs`` the applied bank takes 2,300 LUT4, of which 1,650 are its
-word multiplexer, which also serves readback.
+In ``sample_regs`` the three applied banks take about 2,800 LUT4, of which
+about 1,650 are their word multiplexers, which also serve readback. The
+``sample_regs`` figures come from synthesis alone after the apply pipeline
+was added, and the place and route figures of the run record predate it.

@@ -66,6 +66,19 @@ package channel_pkg;
   localparam int DECIM_LATENCY   = BASELINE_STAGES + 1;   // strobe to decim_valid
 
   // --------------------------------------------------------------------------
+  // Apply timing
+  // --------------------------------------------------------------------------
+  // An apply writes the baseline fields first. The coefficients follow when
+  // the first sample that used them reaches the multipliers, and the
+  // threshold when it reaches the compare.
+  localparam int COEF_APPLY_DELAY      = BASELINE_STAGES;
+  localparam int THRESHOLD_APPLY_DELAY = BASELINE_STAGES + FIR_STAGES - 1;
+
+  localparam int BASELINE_FIELD_BITS   = HOLD_BITS + SHIFT_BITS;
+  localparam int COEF_FIELD_BITS       = COEF_TAPS * COEF_BITS;
+  localparam int LATER_FIELD_BITS      = COEF_FIELD_BITS + FIR_OUT_BITS;
+
+  // --------------------------------------------------------------------------
   // Mod-3 residue arithmetic on values 0 to 2
   // --------------------------------------------------------------------------
   function automatic logic [1:0] residue_add(input logic [1:0] a, input logic [1:0] b);

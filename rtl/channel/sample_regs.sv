@@ -3,37 +3,47 @@
 // ============================================================================
 
 // One copy of the staging owner, written mask and re-arm counter, with this
-// copy's write strobes. The strobes are registered here from the decoded
-// request, so an upset in one of them writes one copy only.
+// copy's write strobes and apply pipeline. The strobes are registered here
+// from the decoded request, so an upset in one of them writes one copy only.
 (* keep_hierarchy *)
 module sample_regs_copy
   import channel_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   reset,
+  input  logic                             clk,
+  input  logic                             reset,
 
   // decoded request, in its reg_valid cycle
-  input  logic                   decode_stage,
-  input  logic                   decode_apply,
-  input  logic                   decode_rearm,
-  input  logic                   decode_enable,
-  input  logic                   decode_mask,
+  input  logic                             decode_stage,
+  input  logic                             decode_apply,
+  input  logic                             decode_rearm,
+  input  logic                             decode_enable,
+  input  logic                             decode_mask,
 
   // captured request, from the cycle after
-  input  logic [STAGE_WORDS-1:0] stage_word,      // one-hot
-  input  logic [2:0]             master,
-  input  logic [15:0]            rearm_key,
-  input  logic                   drop_present,
+  input  logic [STAGE_WORDS-1:0]           stage_word,     // one-hot
+  input  logic [2:0]                       master,
+  input  logic [15:0]                      rearm_key,
+  input  logic                             drop_present,
+  input  logic [3:0]                       channel,
+  input  logic [LATER_FIELD_BITS-1:0]      staged_later,   // coefficients and threshold
 
-  input  register_state_t        other_1,
-  input  register_state_t        other_2,
-  output register_state_t        state,
+  input  register_state_t                  other_1,
+  input  register_state_t                  other_2,
+  output register_state_t                  state,
 
-  output logic                   stage_write,
-  output logic                   mask_write,
-  output logic                   apply_accept,
-  output logic                   apply_write,
-  output logic                   rearm_accept
+  input  logic [THRESHOLD_APPLY_DELAY-1:0] apply_other_1,
+  input  logic [THRESHOLD_APPLY_DELAY-1:0] apply_other_2,
+  output logic [THRESHOLD_APPLY_DELAY-1:0] apply_stages,
+
+  output logic                             stage_write,
+  output logic                             mask_write,
+  output logic                             apply_accept,
+  output logic                             apply_write,
+  output logic                             coefficient_write,
+  output logic                             threshold_write,
+  output logic [3:0]                       held_channel,
+  output logic [LATER_FIELD_BITS-1:0]      held_later,
+  output logic                             rearm_accept
 );
 
   logic            apply_request;
@@ -43,8 +53,8 @@ module sample_regs_copy
   register_state_t voted;
   register_state_t next;
 
-  // The applied bank is written in the cycle after the accept, which keeps
-  // the accept logic out of the clock enables of 2,368 flops.
+  // The applied banks are written from the cycle after the accept, which
+  // keeps the accept logic out of the clock enables of 2,368 flops.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       stage_write     <= 1'b0;
@@ -79,6 +89,35 @@ module sample_regs_copy
   always_ff @(posedge clk or posedge reset)
     if (reset) state <= '0;
     else       state <= next;
+
+  // --------------------------------------------------------------------------
+  // Apply pipeline
+  // --------------------------------------------------------------------------
+  // Each stage loads the vote of the stage before it in all three copies.
+  // The pipeline has no reset, so a domain reset that comes after the
+  // baseline fields were written still lets the rest of the set follow.
+  // Bit n - 1 of apply_delay is the apply strobe delayed by n cycles.
+  logic [THRESHOLD_APPLY_DELAY-1:0] apply_delay = '0;
+  logic [THRESHOLD_APPLY_DELAY-1:0] apply_voted;
+
+  assign apply_stages = {apply_delay[THRESHOLD_APPLY_DELAY-2:0], apply_write};
+  assign apply_voted  = (apply_stages & apply_other_1) | (apply_stages & apply_other_2)
+                      | (apply_other_1 & apply_other_2);
+
+  always_ff @(posedge clk)
+    apply_delay <= apply_voted;
+
+  assign coefficient_write = apply_delay[COEF_APPLY_DELAY-1];
+  assign threshold_write   = apply_delay[THRESHOLD_APPLY_DELAY-1];
+
+  // The channel and the later fields follow the request and the staging set
+  // in every cycle and freeze while an apply is under way. A staging write
+  // that follows the APPLY at once would otherwise reach the threshold.
+  always_ff @(posedge clk)
+    if (apply_delay[THRESHOLD_APPLY_DELAY-2:0] == '0) begin
+      held_channel <= channel;
+      held_later   <= staged_later;
+    end
 
 endmodule
 
@@ -224,35 +263,53 @@ module sample_regs
   // ==========================================================================
   // Protected state
   // ==========================================================================
-  register_state_t state [3];
-  register_state_t state_voted;
-  logic [2:0]      stage_write;
-  logic [2:0]      mask_write;
-  logic [2:0]      apply_accept;
-  logic [2:0]      apply_write;
-  logic [2:0]      rearm_accept;
+  register_state_t                  state [3];
+  register_state_t                  state_voted;
+  logic [THRESHOLD_APPLY_DELAY-1:0] apply_stages [3];
+  logic [LATER_FIELD_BITS-1:0]      staged_later [3];
+  logic [LATER_FIELD_BITS-1:0]      held_later [3];
+  logic [3:0]                       held_channel [3];
+  logic [3:0]                       apply_channel;
+  logic [2:0]                       stage_write;
+  logic [2:0]                       mask_write;
+  logic [2:0]                       apply_accept;
+  logic [2:0]                       apply_write;
+  logic [2:0]                       coefficient_write;
+  logic [2:0]                       threshold_write;
+  logic [2:0]                       rearm_accept;
 
   sample_regs_copy copy_a (
     .clk, .reset(reset[0]), .decode_stage, .decode_apply, .decode_rearm, .decode_enable, .decode_mask,
     .stage_word, .master(request.master), .rearm_key(request.data[15:0]), .drop_present(drop_present[0]),
-    .other_1(state[1]), .other_2(state[2]), .state(state[0]), .stage_write(stage_write[0]),
-    .mask_write(mask_write[0]), .apply_accept(apply_accept[0]), .apply_write(apply_write[0]),
-    .rearm_accept(rearm_accept[0]));
+    .channel(request.data[3:0]), .staged_later(staged_later[0]),
+    .other_1(state[1]), .other_2(state[2]), .state(state[0]),
+    .apply_other_1(apply_stages[1]), .apply_other_2(apply_stages[2]), .apply_stages(apply_stages[0]),
+    .stage_write(stage_write[0]), .mask_write(mask_write[0]), .apply_accept(apply_accept[0]),
+    .apply_write(apply_write[0]), .coefficient_write(coefficient_write[0]), .threshold_write(threshold_write[0]),
+    .held_channel(held_channel[0]), .held_later(held_later[0]), .rearm_accept(rearm_accept[0]));
   sample_regs_copy copy_b (
     .clk, .reset(reset[1]), .decode_stage, .decode_apply, .decode_rearm, .decode_enable, .decode_mask,
     .stage_word, .master(request.master), .rearm_key(request.data[15:0]), .drop_present(drop_present[1]),
-    .other_1(state[0]), .other_2(state[2]), .state(state[1]), .stage_write(stage_write[1]),
-    .mask_write(mask_write[1]), .apply_accept(apply_accept[1]), .apply_write(apply_write[1]),
-    .rearm_accept(rearm_accept[1]));
+    .channel(request.data[3:0]), .staged_later(staged_later[1]),
+    .other_1(state[0]), .other_2(state[2]), .state(state[1]),
+    .apply_other_1(apply_stages[0]), .apply_other_2(apply_stages[2]), .apply_stages(apply_stages[1]),
+    .stage_write(stage_write[1]), .mask_write(mask_write[1]), .apply_accept(apply_accept[1]),
+    .apply_write(apply_write[1]), .coefficient_write(coefficient_write[1]), .threshold_write(threshold_write[1]),
+    .held_channel(held_channel[1]), .held_later(held_later[1]), .rearm_accept(rearm_accept[1]));
   sample_regs_copy copy_c (
     .clk, .reset(reset[2]), .decode_stage, .decode_apply, .decode_rearm, .decode_enable, .decode_mask,
     .stage_word, .master(request.master), .rearm_key(request.data[15:0]), .drop_present(drop_present[2]),
-    .other_1(state[0]), .other_2(state[1]), .state(state[2]), .stage_write(stage_write[2]),
-    .mask_write(mask_write[2]), .apply_accept(apply_accept[2]), .apply_write(apply_write[2]),
-    .rearm_accept(rearm_accept[2]));
+    .channel(request.data[3:0]), .staged_later(staged_later[2]),
+    .other_1(state[0]), .other_2(state[1]), .state(state[2]),
+    .apply_other_1(apply_stages[0]), .apply_other_2(apply_stages[1]), .apply_stages(apply_stages[2]),
+    .stage_write(stage_write[2]), .mask_write(mask_write[2]), .apply_accept(apply_accept[2]),
+    .apply_write(apply_write[2]), .coefficient_write(coefficient_write[2]), .threshold_write(threshold_write[2]),
+    .held_channel(held_channel[2]), .held_later(held_later[2]), .rearm_accept(rearm_accept[2]));
 
   tmr_vote #(.WIDTH($bits(register_state_t))) state_vote (
     .a(state[0]), .b(state[1]), .c(state[2]), .q(state_voted));
+  tmr_vote #(.WIDTH(4)) channel_vote (
+    .a(held_channel[0]), .b(held_channel[1]), .c(held_channel[2]), .q(apply_channel));
 
   assign rearm = rearm_accept;
 
@@ -286,11 +343,26 @@ module sample_regs
   // ==========================================================================
   // Applied settings
   // ==========================================================================
-  // copy k of the staging set goes to copy k of the channel
-  logic [SETTINGS_BITS-1:0]          staged_set [3];
-  logic [CHANNELS*SETTINGS_BITS-1:0] applied [3];
-  logic [SETTINGS_BITS-1:0]          applied_voted [CHANNELS];
-  logic [SETTINGS_BITS-1:0]          applied_read_data;
+  // Copy k of the staging set goes to copy k of the channel. The settings
+  // word {coefficients, threshold, hold, shift} is split over three banks,
+  // one for each field group of the apply pipeline.
+  localparam int LATER_LOW = BASELINE_FIELD_BITS;
+  localparam int COEF_LOW  = BASELINE_FIELD_BITS + FIR_OUT_BITS;
+
+  logic [SETTINGS_BITS-1:0]                staged_set [3];
+  logic [BASELINE_FIELD_BITS-1:0]          staged_baseline [3];
+  logic [COEF_FIELD_BITS-1:0]              held_coefficients [3];
+  logic [FIR_OUT_BITS-1:0]                 held_threshold [3];
+  logic [CHANNELS*BASELINE_FIELD_BITS-1:0] applied_baseline [3];
+  logic [CHANNELS*COEF_FIELD_BITS-1:0]     applied_coefficients [3];
+  logic [CHANNELS*FIR_OUT_BITS-1:0]        applied_threshold [3];
+  logic [BASELINE_FIELD_BITS-1:0]          baseline_voted [CHANNELS];
+  logic [COEF_FIELD_BITS-1:0]              coefficients_voted [CHANNELS];
+  logic [FIR_OUT_BITS-1:0]                 threshold_voted [CHANNELS];
+  logic [BASELINE_FIELD_BITS-1:0]          baseline_read_data;
+  logic [COEF_FIELD_BITS-1:0]              coefficients_read_data;
+  logic [FIR_OUT_BITS-1:0]                 threshold_read_data;
+  logic [SETTINGS_BITS-1:0]                applied_read_data;
 
   for (genvar k = 0; k < 3; k++) begin : g_staged_set
     assign staged_set[k] = {staged[k][0*STAGE_WIDTH +: COEF_BITS], staged[k][1*STAGE_WIDTH +: COEF_BITS],
@@ -298,21 +370,52 @@ module sample_regs
                             staged[k][4*STAGE_WIDTH +: COEF_BITS], staged[k][5*STAGE_WIDTH +: COEF_BITS],
                             staged[k][6*STAGE_WIDTH +: FIR_OUT_BITS], staged[k][7*STAGE_WIDTH +: HOLD_BITS],
                             staged[k][8*STAGE_WIDTH +: SHIFT_BITS]};
+
+    assign staged_baseline[k]   = staged_set[k][LATER_LOW-1:0];
+    assign staged_later[k]      = staged_set[k][SETTINGS_BITS-1:LATER_LOW];
+    assign held_coefficients[k] = held_later[k][LATER_FIELD_BITS-1 -: COEF_FIELD_BITS];
+    assign held_threshold[k]    = held_later[k][FIR_OUT_BITS-1:0];
   end
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
-    assign applied_voted[ch] = settings_voted[ch];
+    assign baseline_voted[ch]     = settings_voted[ch][LATER_LOW-1:0];
+    assign threshold_voted[ch]    = settings_voted[ch][COEF_LOW-1:LATER_LOW];
+    assign coefficients_voted[ch] = settings_voted[ch][SETTINGS_BITS-1:COEF_LOW];
     for (genvar k = 0; k < 3; k++) begin : g_copy
-      assign settings[ch][k] = applied[k][ch*SETTINGS_BITS +: SETTINGS_BITS];
+      assign settings[ch][k] = {applied_coefficients[k][ch*COEF_FIELD_BITS +: COEF_FIELD_BITS],
+                                applied_threshold[k][ch*FIR_OUT_BITS +: FIR_OUT_BITS],
+                                applied_baseline[k][ch*BASELINE_FIELD_BITS +: BASELINE_FIELD_BITS]};
     end
   end
 
+  // The baseline fields are written in the cycle after the accept, the
+  // coefficients COEF_APPLY_DELAY and the threshold THRESHOLD_APPLY_DELAY
+  // cycles later, from the fields held in that first cycle.
   tmr_setting_bank #(
-    .WORDS(CHANNELS), .WIDTH(SETTINGS_BITS), .RESET_VALUE({CHANNELS{SETTINGS_RESET}})
-  ) applied_bank (
-    .clk, .reset, .write(apply_write), .write_word(request.data[3:0]), .write_data(staged_set),
-    .voted(applied_voted), .read(applied_read), .read_word(read_channel), .read_data(applied_read_data),
-    .q(applied));
+    .WORDS(CHANNELS), .WIDTH(BASELINE_FIELD_BITS),
+    .RESET_VALUE({CHANNELS{SETTINGS_RESET[LATER_LOW-1:0]}})
+  ) baseline_bank (
+    .clk, .reset, .write(apply_write), .write_word(apply_channel), .write_data(staged_baseline),
+    .voted(baseline_voted), .read(applied_read), .read_word(read_channel), .read_data(baseline_read_data),
+    .q(applied_baseline));
+
+  tmr_setting_bank #(
+    .WORDS(CHANNELS), .WIDTH(COEF_FIELD_BITS),
+    .RESET_VALUE({CHANNELS{SETTINGS_RESET[SETTINGS_BITS-1:COEF_LOW]}})
+  ) coefficient_bank (
+    .clk, .reset, .write(coefficient_write), .write_word(apply_channel), .write_data(held_coefficients),
+    .voted(coefficients_voted), .read(applied_read), .read_word(read_channel),
+    .read_data(coefficients_read_data), .q(applied_coefficients));
+
+  tmr_setting_bank #(
+    .WORDS(CHANNELS), .WIDTH(FIR_OUT_BITS),
+    .RESET_VALUE({CHANNELS{SETTINGS_RESET[COEF_LOW-1:LATER_LOW]}})
+  ) threshold_bank (
+    .clk, .reset, .write(threshold_write), .write_word(apply_channel), .write_data(held_threshold),
+    .voted(threshold_voted), .read(applied_read), .read_word(read_channel), .read_data(threshold_read_data),
+    .q(applied_threshold));
+
+  assign applied_read_data = {coefficients_read_data, threshold_read_data, baseline_read_data};
 
   // ==========================================================================
   // Permit masks

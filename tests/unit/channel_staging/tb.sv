@@ -158,15 +158,44 @@ module tb;
   // Bank upsets
   // ==========================================================================
   // The copies keep the forced values after the release, as after a hit.
-  // Icarus forces only from plain variables, hence one per copy.
-  logic [CHANNELS*SETTINGS_BITS-1:0] applied_a, applied_b, applied_c;
-  logic [STAGE_WORDS*20-1:0]         stage_a, stage_b, stage_c;
-  logic [2*CHANNELS-1:0]             mask_a, mask_c;
+  // Icarus forces only from plain variables, hence one per copy. The applied
+  // settings are the coefficient, threshold and baseline banks side by side.
+  localparam int COEF_LOW = BASELINE_FIELD_BITS + FIR_OUT_BITS;
+
+  logic [CHANNELS*SETTINGS_BITS-1:0]       applied_a, applied_b, applied_c;
+  logic [CHANNELS*COEF_FIELD_BITS-1:0]     coefficients_a, coefficients_b, coefficients_c;
+  logic [CHANNELS*FIR_OUT_BITS-1:0]        threshold_a, threshold_b, threshold_c;
+  logic [CHANNELS*BASELINE_FIELD_BITS-1:0] baseline_a, baseline_b, baseline_c;
+  logic [STAGE_WORDS*20-1:0]               stage_a, stage_b, stage_c;
+  logic [2*CHANNELS-1:0]                   mask_a, mask_c;
+
+  function automatic logic [CHANNELS*SETTINGS_BITS-1:0] join_banks(
+      input logic [CHANNELS*COEF_FIELD_BITS-1:0] coefficients, input logic [CHANNELS*FIR_OUT_BITS-1:0] threshold,
+      input logic [CHANNELS*BASELINE_FIELD_BITS-1:0] baseline);
+    logic [CHANNELS*SETTINGS_BITS-1:0] joined;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      joined[ch*SETTINGS_BITS +: SETTINGS_BITS] = {coefficients[ch*COEF_FIELD_BITS +: COEF_FIELD_BITS],
+                                                   threshold[ch*FIR_OUT_BITS +: FIR_OUT_BITS],
+                                                   baseline[ch*BASELINE_FIELD_BITS +: BASELINE_FIELD_BITS]};
+    return joined;
+  endfunction
+
+  task automatic split_banks(input logic [CHANNELS*SETTINGS_BITS-1:0] joined,
+                             output logic [CHANNELS*COEF_FIELD_BITS-1:0] coefficients,
+                             output logic [CHANNELS*FIR_OUT_BITS-1:0] threshold,
+                             output logic [CHANNELS*BASELINE_FIELD_BITS-1:0] baseline);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      {coefficients[ch*COEF_FIELD_BITS +: COEF_FIELD_BITS], threshold[ch*FIR_OUT_BITS +: FIR_OUT_BITS],
+       baseline[ch*BASELINE_FIELD_BITS +: BASELINE_FIELD_BITS]} = joined[ch*SETTINGS_BITS +: SETTINGS_BITS];
+  endtask
 
   task automatic upset_banks();
-    applied_a = dut.applied_bank.copy_a.value;
-    applied_b = dut.applied_bank.copy_b.value;
-    applied_c = dut.applied_bank.copy_c.value;
+    applied_a = join_banks(dut.coefficient_bank.copy_a.value, dut.threshold_bank.copy_a.value,
+                           dut.baseline_bank.copy_a.value);
+    applied_b = join_banks(dut.coefficient_bank.copy_b.value, dut.threshold_bank.copy_b.value,
+                           dut.baseline_bank.copy_b.value);
+    applied_c = join_banks(dut.coefficient_bank.copy_c.value, dut.threshold_bank.copy_c.value,
+                           dut.baseline_bank.copy_c.value);
     stage_a   = dut.stage_bank.copy_a.value;
     stage_b   = dut.stage_bank.copy_b.value;
     stage_c   = dut.stage_bank.copy_c.value;
@@ -186,19 +215,34 @@ module tb;
       endcase
     mask_a[CHANNELS-1:0]          = 16'h1234;
     mask_c[2*CHANNELS-1:CHANNELS] = 16'hFFFF;
+    split_banks(applied_a, coefficients_a, threshold_a, baseline_a);
+    split_banks(applied_b, coefficients_b, threshold_b, baseline_b);
+    split_banks(applied_c, coefficients_c, threshold_c, baseline_c);
     @(negedge clk);
-    force dut.applied_bank.copy_a.value = applied_a;
-    force dut.applied_bank.copy_b.value = applied_b;
-    force dut.applied_bank.copy_c.value = applied_c;
+    force dut.coefficient_bank.copy_a.value = coefficients_a;
+    force dut.coefficient_bank.copy_b.value = coefficients_b;
+    force dut.coefficient_bank.copy_c.value = coefficients_c;
+    force dut.threshold_bank.copy_a.value   = threshold_a;
+    force dut.threshold_bank.copy_b.value   = threshold_b;
+    force dut.threshold_bank.copy_c.value   = threshold_c;
+    force dut.baseline_bank.copy_a.value    = baseline_a;
+    force dut.baseline_bank.copy_b.value    = baseline_b;
+    force dut.baseline_bank.copy_c.value    = baseline_c;
     force dut.stage_bank.copy_a.value   = stage_a;
     force dut.stage_bank.copy_b.value   = stage_b;
     force dut.stage_bank.copy_c.value   = stage_c;
     force dut.mask_bank.copy_a.value    = mask_a;
     force dut.mask_bank.copy_c.value    = mask_c;
     #1;
-    release dut.applied_bank.copy_a.value;
-    release dut.applied_bank.copy_b.value;
-    release dut.applied_bank.copy_c.value;
+    release dut.coefficient_bank.copy_a.value;
+    release dut.coefficient_bank.copy_b.value;
+    release dut.coefficient_bank.copy_c.value;
+    release dut.threshold_bank.copy_a.value;
+    release dut.threshold_bank.copy_b.value;
+    release dut.threshold_bank.copy_c.value;
+    release dut.baseline_bank.copy_a.value;
+    release dut.baseline_bank.copy_b.value;
+    release dut.baseline_bank.copy_c.value;
     release dut.stage_bank.copy_a.value;
     release dut.stage_bank.copy_b.value;
     release dut.stage_bank.copy_c.value;
@@ -260,7 +304,8 @@ module tb;
     for (int w = 0; w < 9; w++) read("staged word", 16'h1000 + 16'(4 * w), words[w]);
     write("apply", 3'd1, APPLY, 32'd3, OP_OK);
     first_set = packed_words();
-    repeat (2) @(negedge clk);
+    // the threshold is the last field to land
+    repeat (THRESHOLD_APPLY_DELAY) @(negedge clk);
     expect_channel("applied", 3, plant != 0 ? SETTINGS_RESET : first_set);
     expect_channel("untouched", 4, SETTINGS_RESET);
     read("mask cleared", STAGE_STATUS, 32'h0001_0000);
@@ -287,15 +332,15 @@ module tb;
     write("apply by the other session", 3'd1, APPLY, 32'd9, OP_REFUSED);
     write("apply by the owner", 3'd2, APPLY, 32'd9, OP_OK);
     second_set = packed_words();
-    repeat (2) @(negedge clk);
+    repeat (THRESHOLD_APPLY_DELAY) @(negedge clk);
     expect_channel("second set", 9, second_set);
     expect_channel("first set kept", 3, first_set);
 
     // an upset in copy a is outvoted in the readback and scrubbed away
     @(negedge clk);
-    force dut.applied_bank.copy_a.value[9*SETTINGS_BITS +: SETTINGS_BITS] = second_set ^ (148'h1 << 40);
+    force dut.coefficient_bank.copy_a.value[9*COEF_FIELD_BITS +: COEF_FIELD_BITS] = second_set[147:COEF_LOW] ^ 108'h1;
     @(negedge clk);
-    release dut.applied_bank.copy_a.value[9*SETTINGS_BITS +: SETTINGS_BITS];
+    release dut.coefficient_bank.copy_a.value[9*COEF_FIELD_BITS +: COEF_FIELD_BITS];
     if (settings[9][0] == second_set) begin
       $display("copy a upset: not applied");
       errors++;
@@ -306,7 +351,7 @@ module tb;
 
     // one copy of every word of every bank upset, all outvoted and scrubbed
     upset_banks();
-    if (dut.applied_bank.copy_b.value[4*SETTINGS_BITS +: SETTINGS_BITS] == SETTINGS_RESET
+    if (dut.coefficient_bank.copy_b.value[4*COEF_FIELD_BITS +: COEF_FIELD_BITS] == SETTINGS_RESET[147:COEF_LOW]
         || dut.stage_bank.copy_c.value[7*20 +: 20] == 20'(words[7]) || channel_enable[0] != 16'h1234) begin
       $display("bank upsets not applied");
       errors++;
