@@ -116,15 +116,6 @@ hold, the routed crossing delays and the bitstream are not checked.
   frequency error only in 51.2 us, against the 1 us of the plan.
 - The boot count is tied to 0 until the flash boot control exists, so a
   request from before a reload can be accepted (`top/protocol_reload`).
-- A 65-operation request is dropped by the network unit's length limit
-  instead of answered with status 3 (`top/protocol`).
-- An ADC B reset raises no phase alarm, and a `ctrl_clk` reset drops the
-  permit through the clock monitor, which the `top/domain_resets` scenario
-  does not expect (`top/domain_resets`).
-- A channel apply with zero coefficients and a low threshold, while
-  full-scale samples are in the filter, tripped the channel in the
-  fault-injection traffic; samples in flight appear to meet the new threshold
-  with products of the old coefficients. Not yet investigated.
 - A slot is two 1024x18 EBR rather than the two 512x36 of the requirements;
   the 36-bit word and the 96 EBR are unchanged.
 - Shared datapath logic feeds all three copies in places (the baseline
