@@ -247,6 +247,59 @@ needs 14. nextpnr-ecp5 0.11 accepts a PLL input from a pin without a
 dedicated path and routes it through the fabric, so the pin plan checker,
 not the tool, enforces the dedicated PLL input pins.
 
+nextpnr-ecp5 0.11 routes a clock that reaches any pin other than a flop,
+distributed RAM or I/O register clock (a block RAM clock or a DCSC input, for
+example) only on global lines 0 to 7. It hands the lines out in the reverse
+order in which the buffers were created, taking the lowest free line for every
+clock, and a clock that reaches block RAM and finds lines 0 to 7 taken is left
+to the general routing, with nanoseconds of skew. The first full run lost
+``sample_clk``, ``eth_tx_clk`` and ``ctrl_clk`` this way. The following table
+lists the clocks in the order they are served.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Clock
+     - Buffer
+     - Line
+     - Reaches block RAM or DCSC
+   * - four DCSC inputs
+     - inserted by nextpnr
+     - 0 to 3
+     - yes
+   * - ``eth_rx_clk``
+     - inserted by nextpnr
+     - 4
+     - yes
+   * - ``sample_clk``
+     - ``global_ram_sample``
+     - 5
+     - yes
+   * - ``eth_tx_clk``
+     - ``global_ram_eth_tx``
+     - 6
+     - yes
+   * - ``ctrl_clk``
+     - ``global_ram_ctrl``
+     - 7
+     - yes
+   * - ``sdram_capture_clk``, ``sdram_clk``, ``sample_clk_q``,
+       ``eth_txc_clk``, ``adc_b_sclk``, ``adc_a_sclk``
+     - ``global_flop_`` buffers and ``sclk_buffer``
+     - 8 to 13
+     - no
+
+Buffers created by nextpnr come first, then the design's buffers in reverse
+order of their full names, so the block RAM clocks carry names that sort last
+(``global_ram_``) and the ADC divided clocks get their own buffer inside the
+capture unit. ``scripts/check_globals.py`` reads the routed log and fails the
+run if any clock of the table is not on a global line or a block RAM clock is
+on a line above 7. Eight of the eight usable lines are taken, so a ninth clock
+that reaches block RAM, such as ``sdram_clk`` once the recorder FIFO is built,
+cannot be served. That FIFO must be read on a clock that is already among
+them, or ``eth_rx_clk`` must stop reaching block RAM.
+
 Yosys reads the ECP5 cell blackboxes through ``read_slang``
 (``read_slang <yosys datdir>/ecp5/cells_bb.v ...``), because ``read_slang``
 cannot elaborate an instance of a module it has not parsed.

@@ -53,7 +53,14 @@ module adc_capture
 
   ECLKSYNCB eclk_sync (.ECLKI(dco), .STOP(eclk_stop), .ECLKO(eclk));
 
-  CLKDIVF #(.DIV("2.0")) sclk_divider (.CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(sclk));
+  logic divided;
+
+  CLKDIVF #(.DIV("2.0")) sclk_divider (.CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(divided));
+
+  // The buffer is placed here rather than left to nextpnr so that it sorts
+  // after the clocks that reach block RAM when global lines are handed out
+  // (Clock Generation document, section 5).
+  DCCA sclk_buffer (.CLKI(divided), .CE(1'b1), .CLKO(sclk));
 
   // --------------------------------------------------------------------------
   // Lanes

@@ -139,13 +139,13 @@ module clock_gen (
   // keep running until it is released (PLL_M slows down when its reference
   // stops, it does not stop).
   (* BEL = "X66/Y22/DCS0" *)
-  DCSC #(.DCSMODE("NEG")) sample_select (
+  DCSC #(.DCSMODE("NEG")) global_ram_sample (
     .CLK0(local_op), .CLK1(machine_op), .SEL0(~machine_select), .SEL1(machine_select),
     .MODESEL(1'b0), .DCSOUT(sample_clk)
   );
 
   (* BEL = "X66/Y70/DCS1" *)
-  DCSC #(.DCSMODE("NEG")) sample_select_q (
+  DCSC #(.DCSMODE("NEG")) global_flop_sample_q (
     .CLK0(local_os), .CLK1(machine_os), .SEL0(~machine_select), .SEL1(machine_select),
     .MODESEL(1'b0), .DCSOUT(sample_clk_q)
   );
@@ -153,10 +153,14 @@ module clock_gen (
   // --------------------------------------------------------------------------
   // Primary clock buffers
   // --------------------------------------------------------------------------
-  DCCA eth_tx_buffer        (.CLKI(sys_op),    .CE(1'b1), .CLKO(eth_tx_clk));
-  DCCA eth_txc_buffer       (.CLKI(sys_os),    .CE(1'b1), .CLKO(eth_txc_clk));
-  DCCA sdram_buffer         (.CLKI(sys_os2),   .CE(1'b1), .CLKO(sdram_clk));
-  DCCA sdram_capture_buffer (.CLKI(sys_os3),   .CE(1'b1), .CLKO(sdram_capture_clk));
-  DCCA ctrl_buffer          (.CLKI(local_os2), .CE(1'b1), .CLKO(ctrl_clk));
+  // nextpnr gives only global lines 0 to 7 to clocks that also reach block
+  // RAM clock pins, and hands lines out in reverse order of cell name. The
+  // global_ram_ names sort last, so these clocks are served before the
+  // global_flop_ ones, which reach flops and I/O registers only.
+  DCCA global_ram_eth_tx         (.CLKI(sys_op),    .CE(1'b1), .CLKO(eth_tx_clk));
+  DCCA global_ram_ctrl           (.CLKI(local_os2), .CE(1'b1), .CLKO(ctrl_clk));
+  DCCA global_flop_eth_txc       (.CLKI(sys_os),    .CE(1'b1), .CLKO(eth_txc_clk));
+  DCCA global_flop_sdram         (.CLKI(sys_os2),   .CE(1'b1), .CLKO(sdram_clk));
+  DCCA global_flop_sdram_capture (.CLKI(sys_os3),   .CE(1'b1), .CLKO(sdram_capture_clk));
 
 endmodule

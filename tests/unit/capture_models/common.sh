@@ -15,7 +15,7 @@ capture_rtl() {
 
 primitive_models() {
   local files=""
-  for m in ECLKSYNCB CLKDIVF DELAYF IDDRX2F IDDRX1F ODDRX1F; do files="$files $ROOT/sim/ecp5/$m.v"; done
+  for m in ECLKSYNCB CLKDIVF DCCA DELAYF IDDRX2F IDDRX1F ODDRX1F; do files="$files $ROOT/sim/ecp5/$m.v"; done
   echo "$files"
 }
 
