@@ -58,12 +58,15 @@ pack: build/synth/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only 2>&1 | tee build/synth/pack.log | tail -5
 	! grep -q "^ERROR" build/synth/pack.log
 
-build/pnr/seed$(SEED)/$(TOP).config: build/synth/$(TOP).json $(LPF) scripts/regions.py
+build/pnr/seed$(SEED)/$(TOP).config: build/synth/$(TOP).json $(LPF) scripts/regions.py scripts/region_repair.py
 	@mkdir -p $(@D)
 	python3 scripts/stage.py pnr_seed$(SEED) $@ --inputs $^ -- \
 	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place scripts/regions.py \
-	    --placer static --seed $(SEED) --textcfg $@ --report $(@D)/report.json \
-	    --detailed-timing-report --write $(@D)/routed.json --log $(@D)/nextpnr.log
+	    --pre-route scripts/region_repair.py --placer static --router router2 --seed $(SEED) \
+	    --textcfg $@ --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json \
+	    --log $(@D)/nextpnr.log
+	python3 scripts/check_globals.py $(@D)/nextpnr.log $(@D)/routed.json
+	python3 tests/unit/regions_place/check_regions.py $(@D)/routed.json
 
 pnr: build/pnr/seed$(SEED)/$(TOP).config
 

@@ -25,6 +25,19 @@ DEVICE_ROWS = 96
 DEVICE_COLUMNS = 127
 REPORTED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 
+# Each unit keeps its three copies in one band of three stripes. nextpnr's
+# refinement draws moves in the bounding box of a cell's region, and a cell
+# of a two-stripe region that the analytic placer left in the other stripes'
+# rows finds no legal move and stalls the placer, so every region is a
+# single rectangle.
+BAND_ROWS = {"upper": (2, 48), "lower": (50, 93)}
+UNIT_BANDS = {
+    "network": "upper", "control": "upper", "builder": "upper", "registers": "upper",
+    "capture_a": "lower", "capture_b": "lower", "buffers": "lower", "beam_permit": "lower",
+    "timing_unit": "lower", "g_channel": "lower",
+}
+DEFAULT_BAND = "upper"
+
 
 class RegionError(Exception):
     pass
@@ -40,6 +53,19 @@ def copy_of(name):
 
 def stripes_of(region):
     return [(first, last) for letter, first, last in STRIPES if letter == region]
+
+
+def band_of(name):
+    unit = re.split(r"[./\[]", name, maxsplit=1)[0]
+    return UNIT_BANDS.get(unit, DEFAULT_BAND), unit
+
+
+def stripe_of(region, band):
+    first_row, last_row = BAND_ROWS[band]
+    for first, last in stripes_of(region):
+        if first_row <= first and last <= last_row:
+            return first, last
+    raise RegionError(f"band {band} has no stripe of region {region}")
 
 
 def row_in_region(row, region):
@@ -72,49 +98,57 @@ def constrain(context):
         raise RegionError(f"device grid is {width} x {height}, the stripes are for the "
                           f"LFE5U-85F ({DEVICE_COLUMNS} x {DEVICE_ROWS})")
 
-    # regions: the first stripe as a rectangle, the second added bel by bel
-    capacity = {region: {} for region in COPIES.values()}
-    created = set()
+    # one rectangle per stripe
+    capacity = {}
     for region, first, last in STRIPES:
-        if region not in created:
-            context.createRectangularRegion(region, 0, first, width - 1, last)
-            created.add(region)
-        else:
-            for bel, _, row, _ in bels:
-                if first <= row <= last:
-                    context.addBelToRegion(region, bel)
+        band = next(name for name, (low, high) in BAND_ROWS.items() if low <= first and last <= high)
+        context.createRectangularRegion(f"{region}_{band}", 0, first, width - 1, last)
+        capacity[(region, band)] = {}
     for _, _, row, kind in bels:
-        for region in capacity:
-            if row_in_region(row, region):
-                capacity[region][kind] = capacity[region].get(kind, 0) + 1
+        for region, band in capacity:
+            first, last = stripe_of(region, band)
+            if first <= row <= last:
+                capacity[(region, band)][kind] = capacity[(region, band)].get(kind, 0) + 1
 
     # cells of every copy
     # Flattened names join the instance path with dots, hierarchy keys with
     # slashes, and both are accepted.
-    used = {region: {} for region in capacity}
+    used = {key: {} for key in capacity}
+    defaulted = set()
     for name, cell in context.cells:
         region = copy_of(name)
         if region is None:
             continue
-        context.constrainCellToRegion(name, region)
-        used[region][cell.type] = used[region].get(cell.type, 0) + 1
+        band, unit = band_of(name)
+        if unit not in UNIT_BANDS:
+            defaulted.add(unit)
+        context.constrainCellToRegion(name, f"{region}_{band}")
+        used[(region, band)][cell.type] = used[(region, band)].get(cell.type, 0) + 1
 
-    for region in sorted(used):
-        for kind, count in used[region].items():
-            if count > capacity[region].get(kind, 0):
-                raise RegionError(f"region {region} has {capacity[region].get(kind, 0)} {kind} "
+    for key in sorted(used):
+        for kind, count in used[key].items():
+            if count > capacity[key].get(kind, 0):
+                raise RegionError(f"stripe {key[0]} {key[1]} has {capacity[key].get(kind, 0)} {kind} "
                                   f"sites for {count} cells")
-    return capacity, used
+    return capacity, used, defaulted
 
 
-def report(capacity, used):
+def report(capacity, used, defaulted):
     print("regions: rows " + ", ".join(f"{r} {a}-{b}" for r, a, b in STRIPES))
     print(f"regions: {'region':8s}{'cells':>8s}" + "".join(f"{k:>24s}" for k in REPORTED_TYPES))
-    for region in sorted(used):
-        cells = sum(used[region].values())
-        columns = "".join(f"{used[region].get(k, 0):>10d} of {capacity[region].get(k, 0):>9d}"
-                          for k in REPORTED_TYPES)
+    for region in sorted(set(COPIES.values())):
+        keys = [key for key in used if key[0] == region]
+        cells = sum(sum(used[key].values()) for key in keys)
+        columns = "".join(f"{sum(used[key].get(k, 0) for key in keys):>10d} of "
+                          f"{sum(capacity[key].get(k, 0) for key in keys):>9d}" for k in REPORTED_TYPES)
         print(f"regions: {region:8s}{cells:>8d}{columns}")
+    for region, band in sorted(used):
+        cells = sum(used[(region, band)].values())
+        columns = "".join(f"{used[(region, band)].get(k, 0):>10d} of {capacity[(region, band)].get(k, 0):>9d}"
+                          for k in REPORTED_TYPES)
+        print(f"regions: stripe {region} {band:6s}{cells:>8d}{columns}")
+    if defaulted:
+        print(f"regions: units without a band, placed {DEFAULT_BAND}: {', '.join(sorted(defaulted))}")
 
 
 if "ctx" in globals():

@@ -19,6 +19,9 @@ def load_floorplan():
     return module
 
 
+MINIMUM_SEPARATION = 2
+
+
 def main():
     if len(sys.argv) != 2:
         print("usage: check_regions.py PLACED_JSON")
@@ -33,6 +36,7 @@ def main():
         return 1
 
     counts = {}
+    tiles = {}
     outside = []
     unplaced = []
     for name, cell in cells.items():
@@ -50,7 +54,10 @@ def main():
         entry[0] += 1
         entry[1] = min(entry[1], row)
         entry[2] = max(entry[2], row)
-        if not floorplan.row_in_region(row, region):
+        column = int(match.group(1))
+        tiles.setdefault(region, {}).setdefault(column, set()).add(row)
+        first, last = floorplan.stripe_of(region, floorplan.band_of(name)[0])
+        if not first <= row <= last:
             outside.append(f"{name} ({cell['type']}) at {bel}, region {region}")
 
     for region in sorted(counts):
@@ -65,6 +72,21 @@ def main():
         print(f"check_regions: copies found only for regions {sorted(counts)}")
         errors += 1
     print(f"check_regions: {len(outside)} copy cells outside their region")
+
+    # nearest tiles of two different copies in one column
+    nearest = None
+    for first_copy, second_copy in (("A", "B"), ("B", "C"), ("A", "C")):
+        for column, rows in tiles.get(first_copy, {}).items():
+            others = tiles.get(second_copy, {}).get(column, set())
+            for row in rows:
+                for other in others:
+                    if nearest is None or abs(row - other) < nearest:
+                        nearest = abs(row - other)
+    if nearest is not None:
+        print(f"check_regions: nearest tiles of two copies in one column are {nearest} rows apart")
+        if nearest < MINIMUM_SEPARATION:
+            print(f"check_regions: copies closer than {MINIMUM_SEPARATION} rows")
+            errors += 1
     return 1 if errors else 0
 
 
