@@ -38,6 +38,14 @@ UNIT_BANDS = {
 }
 DEFAULT_BAND = "upper"
 
+# Multiplier windows of the channel processors. Left to itself, the placer
+# put a channel's multipliers up to 90 columns from its filter registers.
+# Each channel gets six neighbouring MULT18X18D sites in DSP row 34 or 58,
+# the channels of ADC A on the left half and those of ADC B on the right.
+DSP_ROWS = (58, 34)
+DSP_SITES_PER_CHANNEL = 6
+CHANNELS = 16
+
 
 class RegionError(Exception):
     pass
@@ -125,15 +133,42 @@ def constrain(context):
         context.constrainCellToRegion(name, f"{region}_{band}")
         used[(region, band)][cell.type] = used[(region, band)].get(cell.type, 0) + 1
 
+    # multiplier windows
+    dsp_sites = {}
+    for bel, x, y, kind in bels:
+        if kind == "MULT18X18D" and y in DSP_ROWS:
+            dsp_sites.setdefault(y, []).append(x)
+    windows = {}
+    for channel in range(CHANNELS):
+        half, slot = divmod(channel, CHANNELS // 2)
+        row = DSP_ROWS[slot // 4]
+        columns = sorted(dsp_sites[row])
+        columns = columns[:len(columns) // 2] if half == 0 else columns[len(columns) // 2:]
+        window = columns[(slot % 4) * DSP_SITES_PER_CHANNEL:(slot % 4 + 1) * DSP_SITES_PER_CHANNEL]
+        if len(window) != DSP_SITES_PER_CHANNEL:
+            raise RegionError(f"DSP row {row} has no window for channel {channel}")
+        windows[channel] = (row, window[0], window[-1])
+        context.createRectangularRegion(f"dsp_{channel}", window[0], row, window[-1], row)
+    multipliers = {channel: 0 for channel in windows}
+    for name, cell in context.cells:
+        match = re.match(r"g_channel\[(\d+)\]", name)
+        if cell.type == "MULT18X18D" and match:
+            channel = int(match.group(1))
+            context.constrainCellToRegion(name, f"dsp_{channel}")
+            multipliers[channel] += 1
+    for channel, count in multipliers.items():
+        if count > DSP_SITES_PER_CHANNEL:
+            raise RegionError(f"channel {channel} has {count} multipliers for {DSP_SITES_PER_CHANNEL} sites")
+
     for key in sorted(used):
         for kind, count in used[key].items():
             if count > capacity[key].get(kind, 0):
                 raise RegionError(f"stripe {key[0]} {key[1]} has {capacity[key].get(kind, 0)} {kind} "
                                   f"sites for {count} cells")
-    return capacity, used, defaulted
+    return capacity, used, defaulted, windows, multipliers
 
 
-def report(capacity, used, defaulted):
+def report(capacity, used, defaulted, windows, multipliers):
     print("regions: rows " + ", ".join(f"{r} {a}-{b}" for r, a, b in STRIPES))
     print(f"regions: {'region':8s}{'cells':>8s}" + "".join(f"{k:>24s}" for k in REPORTED_TYPES))
     for region in sorted(set(COPIES.values())):
@@ -147,6 +182,10 @@ def report(capacity, used, defaulted):
         columns = "".join(f"{used[(region, band)].get(k, 0):>10d} of {capacity[(region, band)].get(k, 0):>9d}"
                           for k in REPORTED_TYPES)
         print(f"regions: stripe {region} {band:6s}{cells:>8d}{columns}")
+    placed = [f"{channel}:{count}@{row}/{first}-{last}" for channel, (row, first, last) in windows.items()
+              for count in [multipliers[channel]] if count]
+    if placed:
+        print(f"regions: multiplier windows (channel:count@row/columns) {' '.join(placed)}")
     if defaulted:
         print(f"regions: units without a band, placed {DEFAULT_BAND}: {', '.join(sorted(defaulted))}")
 
