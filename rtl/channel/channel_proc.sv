@@ -319,20 +319,21 @@ module channel_proc
   logic [COEF_TAPS-1:0][1:0]              pre_sum_residue;
   logic                                   pre_sum_good;
 
-  always_ff @(posedge clk or posedge reset[0])
-    if (reset[0]) begin
-      pre_sum         <= '0;
-      pre_sum_residue <= '0;
-      pre_sum_good    <= 1'b0;
-    end else begin
-      for (int i = 0; i < COEF_TAPS - 1; i++) begin
-        pre_sum[i]         <= PRE_SUM_BITS'($signed(taps[i])) + PRE_SUM_BITS'($signed(taps[TAPS-1-i]));
-        pre_sum_residue[i] <= residue_add(tap_residue[i], tap_residue[TAPS-1-i]);
-      end
-      pre_sum[COEF_TAPS-1]         <= PRE_SUM_BITS'($signed(taps[COEF_TAPS-1]));
-      pre_sum_residue[COEF_TAPS-1] <= tap_residue[COEF_TAPS-1];
-      pre_sum_good                 <= difference_good;
+  // From here on only the good flags are reset. Each flag travels with the
+  // data it marks and blocks every use of it, so the data flops need no
+  // reset, which keeps about 500 flops per channel off the reset net.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COEF_TAPS - 1; i++) begin
+      pre_sum[i]         <= PRE_SUM_BITS'($signed(taps[i])) + PRE_SUM_BITS'($signed(taps[TAPS-1-i]));
+      pre_sum_residue[i] <= residue_add(tap_residue[i], tap_residue[TAPS-1-i]);
     end
+    pre_sum[COEF_TAPS-1]         <= PRE_SUM_BITS'($signed(taps[COEF_TAPS-1]));
+    pre_sum_residue[COEF_TAPS-1] <= tap_residue[COEF_TAPS-1];
+  end
+
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) pre_sum_good <= 1'b0;
+    else          pre_sum_good <= difference_good;
 
   // ==========================================================================
   // Products
@@ -362,17 +363,15 @@ module channel_proc
     assign term_residue[i] = residue_mul(coefficient_residue[i], pre_sum_residue[i]);
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COEF_TAPS; i++)
+      product[i] <= product_next[i];
+    product_residue <= term_residue;
+  end
+
   always_ff @(posedge clk or posedge reset[0])
-    if (reset[0]) begin
-      product         <= '0;
-      product_residue <= '0;
-      product_good    <= 1'b0;
-    end else begin
-      for (int i = 0; i < COEF_TAPS; i++)
-        product[i] <= product_next[i];
-      product_residue <= term_residue;
-      product_good    <= pre_sum_good && &pre_sum_match;
-    end
+    if (reset[0]) product_good <= 1'b0;
+    else          product_good <= pre_sum_good && &pre_sum_match;
 
   // ==========================================================================
   // Sum
@@ -393,23 +392,22 @@ module channel_proc
 
   assign full_sum_next = pair_total + SUM_BITS'($signed(pair_sum[2]));
 
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++)
+      pair_sum[j] <= PAIR_BITS'($signed(product[2*j])) + PAIR_BITS'($signed(product[2*j+1]));
+    for (int j = 0; j < 3; j++)
+      pair_residue[j] <= residue_add(product_residue[2*j], product_residue[2*j+1]);
+    full_sum         <= full_sum_next;
+    full_sum_residue <= residue_add(residue_add(pair_residue[0], pair_residue[1]), pair_residue[2]);
+  end
+
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0]) begin
-      pair_sum         <= '0;
-      pair_residue     <= '0;
-      pair_good        <= 1'b0;
-      full_sum         <= '0;
-      full_sum_residue <= '0;
-      full_sum_good    <= 1'b0;
+      pair_good     <= 1'b0;
+      full_sum_good <= 1'b0;
     end else begin
-      for (int j = 0; j < 3; j++)
-        pair_sum[j] <= PAIR_BITS'($signed(product[2*j])) + PAIR_BITS'($signed(product[2*j+1]));
-      for (int j = 0; j < 3; j++)
-        pair_residue[j] <= residue_add(product_residue[2*j], product_residue[2*j+1]);
-      pair_good        <= product_good;
-      full_sum         <= full_sum_next;
-      full_sum_residue <= residue_add(residue_add(pair_residue[0], pair_residue[1]), pair_residue[2]);
-      full_sum_good    <= pair_good;
+      pair_good     <= product_good;
+      full_sum_good <= pair_good;
     end
 
   // ==========================================================================
