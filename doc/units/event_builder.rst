@@ -120,21 +120,22 @@ The port to the network unit is listed in the following table.
    * - Signal
      - Dir
      - Meaning
-   * - ``tx_frame_ready``
+   * - ``tx_frame_ready[2:0]``
      - out
      - the oldest datagram is whole in the buffer and its bytes can be read
        at one per cycle. It stays high until ``tx_frame_done`` and is low in
-       reset
-   * - ``tx_byte_read``
+       reset. One bit per read side copy
+   * - ``tx_byte_read[2:0]``
      - in
-     - request the next byte of the oldest datagram, every cycle if wanted
+     - request the next byte of the oldest datagram, every cycle if wanted.
+       One bit per copy of the network transmitter
    * - ``tx_byte[7:0]``
      - out
      - the requested byte, valid exactly 3 cycles after its ``tx_byte_read``
-   * - ``tx_frame_done``
+   * - ``tx_frame_done[2:0]``
      - in
      - one-cycle strobe after the last byte is on the wire. It frees the
-       datagram
+       datagram. One bit per copy of the network transmitter
 
 The read side fetches the oldest datagram's words ahead of the byte port into
 a queue of four decoded words. ``tx_frame_ready`` rises once the datagram is
@@ -144,6 +145,18 @@ fetched. A ``tx_byte_read`` after the 1,056th byte of the datagram is ignored,
 and so is a ``tx_frame_done`` while ``tx_frame_ready`` is low. The network unit
 must drop a frame during which ``tx_frame_ready`` fell, because the buffer was
 reset under it, and must not send ``tx_frame_done`` for that frame.
+
+The builder and the network unit are placed far apart, so every signal of
+the port leaves its unit from a flop. Bit ``i`` of ``tx_frame_ready`` is the
+ready flop of read side copy ``i``, and ``tx_byte`` is the last flop of the
+byte pipeline. Bit ``i`` of ``tx_byte_read`` and ``tx_frame_done`` comes from
+transmitter copy ``i`` and reaches read side copy ``i`` only, so an upset in
+one copy's flop is outvoted in the next cycle. Each read side copy registers
+its ``tx_byte_read`` bit before any logic and moves the byte lane a cycle
+later. The selected byte is registered once into the lane byte and once into
+``tx_byte``, so the byte follows its request by exactly 3 cycles.
+``tx_frame_done`` enters the next-state logic of the copies directly, so a
+datagram is freed in the cycle after the strobe.
 
 2.3 Scrubber and late corrections
 ---------------------------------
@@ -321,6 +334,9 @@ The latencies are listed in the following table.
      - about 540 ``sample_clk``
    * - Last word written to ``tx_frame_ready``
      - about 13 ``eth_tx_clk``
+   * - ``tx_frame_done`` to ``tx_frame_ready`` of the next datagram, already
+       committed
+     - 10 ``eth_tx_clk``
    * - ``tx_frame_done`` of the 64th datagram to the slot release
      - 1 ``eth_tx_clk`` and 4 ``sample_clk``
 
@@ -359,11 +375,11 @@ builder copy.
      - 44
      - 132
    * - Frame read side (``frame_read_state_t``): freed count, occupancy,
-       fetch offset, queue counts and pointer, byte lane, scrubber and
-       correction request, and its outputs
+       fetch offset, queue counts and pointer, byte lane, registered byte
+       read strobe, scrubber and correction request, and its outputs
      - dynamic
-     - 68
-     - 204
+     - 69
+     - 207
    * - Crossing synchronizers and reset synchronizers
      - dynamic
      - 22
@@ -467,8 +483,9 @@ A reset of either domain clears the frame buffer on both sides. The reset of
 each side is the OR of both domain resets, asserted at once and released on
 the side's own clock three cycles after both requests are gone, so neither
 side accepts a transfer until both are out of reset. While the buffer is in
-reset, ``tx_frame_ready`` is low, ``tx_byte`` is 0, ``tx_byte_read`` and
-``tx_frame_done`` are ignored, and the builder writes nothing.
+reset, every bit of ``tx_frame_ready`` is low, ``tx_byte`` is 0,
+``tx_byte_read`` and ``tx_frame_done`` are ignored, and the builder writes
+nothing.
 
 A reset of the sample domain also clears the builder. The event number and
 the datagram sequence restart at 0, and the capture slots are all free. Any

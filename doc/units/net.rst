@@ -119,22 +119,24 @@ have the layout ``{MAC[47:0], IP[31:0], UDP port[15:0]}``.
      - in
      - destination of the response, taken with its first byte
    * - ``tx_frame_ready``
-     - 1
+     - 3
      - in
-     - a whole event datagram is in the event builder's buffer
+     - a whole event datagram is in the event builder's buffer, one bit per
+       copy of the buffer's read side
    * - ``tx_byte_read``
-     - 1
+     - 3
      - out
-     - request the next datagram byte
+     - request the next datagram byte, one bit per transmitter copy
    * - ``tx_byte``
      - 8
      - in
      - the byte, sampled at the third rising edge after the edge that
        samples its ``tx_byte_read``
    * - ``tx_frame_done``
-     - 1
+     - 3
      - out
-     - one-cycle strobe after the datagram's last FCS byte has left the pins
+     - one-cycle strobe after the datagram's last FCS byte has left the pins,
+       one bit per transmitter copy
    * - ``reg_valid``, ``reg_request``, ``reg_ready``, ``reg_response``
      - 1, 52, 1, 40
      - in, in, out, out
@@ -325,6 +327,14 @@ receiver drops it, no further reads are made and ``tx_frame_done`` is not
 sent. The arbiter next looks at ``tx_frame_ready`` 6 cycles after
 ``tx_frame_done`` and chooses the next datagram in the first cycle from then
 on in which it is high.
+
+The event builder is placed far from the network unit, so every signal
+between them leaves its unit from a flop. Transmitter copy ``i`` reads bit
+``i`` of ``tx_frame_ready`` and drives bit ``i`` of ``tx_byte_read`` and
+``tx_frame_done`` straight from its own state flops. The read strobe is
+therefore decided one cycle ahead, from the frame position and the copy's
+next state. ``tx_byte`` arrives from a flop in the event builder and passes
+only the byte select before the MAC pipeline register.
 
 On the wire a datagram takes 8 + 14 + 20 + 8 + 1,056 + 4 + 12 = 1,122 bytes,
 or 8.976 us. An event of 64 datagrams takes 574.5 us, which is 574.5 Mb/s at
@@ -626,10 +636,10 @@ Each is held three times. The counts are those of the synthesized netlist.
      - MAC state 3, body flag, queue target 2, ARP, copying, full, long
        copy, end-of-frame step 4, four queue commands
    * - transmitter (``net_tx_copy``)
-     - 12
+     - 13
      - \-
-     - arbiter, frame kind 2, frame in progress, event lost and done, four
-       queue takes and releases
+     - arbiter, frame kind 2, frame in progress, event lost and done, byte
+       read strobe, four queue takes and releases
    * - control clock ports (``net_ctrl_copy``)
      - 12
      - \-
@@ -658,9 +668,9 @@ Each is held three times. The counts are those of the synthesized netlist.
      - \-
      - card address 160, queue slot pointers and handshakes 54
    * - Total
-     - 399
+     - 400
      - 176
-     - 1,197 and 528 flops
+     - 1,200 and 528 flops
 
 5.2 Datapath registers
 ----------------------
@@ -702,8 +712,8 @@ single.
      - ``ctrl_clk``
      - the engine's packet ends within 2,048 bytes; the slot is released by
        the copies
-   * - frame position, frame limits, fetch phase, event read window, frame
-       fields, IP checksum, header bytes, CRC, registered settings
+   * - frame position, frame limits, fetch phase, frame fields, IP
+       checksum, header bytes, CRC, registered settings
      - ``eth_tx_clk``
      - the frame ends within 2,048 bytes, ``tx_frame_done`` is sent once per
        datagram by the copies, and the queue slot is released by the copies

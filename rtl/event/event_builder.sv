@@ -232,10 +232,10 @@ module event_builder
   // network, eth_tx_clk
   input  logic                          eth_clk,
   input  logic [2:0]                    eth_reset,
-  output logic                          tx_frame_ready,
-  input  logic                          tx_byte_read,
+  output logic [2:0]                    tx_frame_ready,
+  input  logic [2:0]                    tx_byte_read,
   output logic [7:0]                    tx_byte,
-  input  logic                          tx_frame_done,
+  input  logic [2:0]                    tx_frame_done,
 
   // register access
   input  logic                          reg_valid,

@@ -148,6 +148,7 @@ package event_pkg;
     logic [2:0]                   stored;        // decoded and not yet sent
     logic [1:0]                   read_pointer;
     logic [1:0]                   lane;
+    logic                         byte_read;     // network strobe, one cycle old
     logic                         ready;
     logic [FRAME_READ_LATENCY-1:0][1:0] tag;
     logic [2:0]                   scrub_state;

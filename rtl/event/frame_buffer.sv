@@ -168,8 +168,6 @@ module frame_read_copy
   // own copies of the protected inputs
   input  logic [2:0]                   committed_gray,
   input  logic                         acknowledge,
-
-  // network port
   input  logic                         tx_byte_read,
   input  logic                         tx_frame_done,
 
@@ -211,7 +209,10 @@ module frame_read_copy
     if (current_tag[FRAME_READ_LATENCY-1] == READ_FETCH) next_state.stored = next_state.stored + 3'd1;
 
     // transmit bytes
-    if (tx_byte_read && voted.stored != '0) begin
+    // The network strobe is registered on arrival and used a cycle later,
+    // so the long route from the network unit ends in a flop.
+    next_state.byte_read = tx_byte_read;
+    if (voted.byte_read && voted.stored != '0) begin
       if (voted.lane == 2'd2) begin
         next_state.lane         = '0;
         next_state.read_pointer = voted.read_pointer + 2'd1;
@@ -324,8 +325,8 @@ module frame_read_side
   input  logic [2:0]                   reset,
   input  logic [2:0]                   committed_gray [3],
   input  logic [0:0]                   acknowledge [3],
-  input  logic                         tx_byte_read,
-  input  logic                         tx_frame_done,
+  input  logic [2:0]                   tx_byte_read,
+  input  logic [2:0]                   tx_frame_done,
   input  logic                         scrub_found,
   output logic [2:0]                   freed_gray [3],
   output logic [0:0]                   request [3],
@@ -339,19 +340,22 @@ module frame_read_side
 
   frame_read_copy copy_a (
     .clk, .reset(reset[0]), .other_1(state[1]), .other_2(state[2]), .state(state[0]),
-    .committed_gray(committed_gray[0]), .acknowledge(acknowledge[0][0]), .tx_byte_read, .tx_frame_done,
+    .committed_gray(committed_gray[0]), .acknowledge(acknowledge[0][0]),
+    .tx_byte_read(tx_byte_read[0]), .tx_frame_done(tx_frame_done[0]),
     .scrub_found, .freed_gray(freed_gray[0]), .request(request[0][0]),
     .request_datagram(request_datagram[0]), .request_offset(request_offset[0]), .queue(queue[0]),
     .control(control[0]));
   frame_read_copy copy_b (
     .clk, .reset(reset[1]), .other_1(state[0]), .other_2(state[2]), .state(state[1]),
-    .committed_gray(committed_gray[1]), .acknowledge(acknowledge[1][0]), .tx_byte_read, .tx_frame_done,
+    .committed_gray(committed_gray[1]), .acknowledge(acknowledge[1][0]),
+    .tx_byte_read(tx_byte_read[1]), .tx_frame_done(tx_frame_done[1]),
     .scrub_found, .freed_gray(freed_gray[1]), .request(request[1][0]),
     .request_datagram(request_datagram[1]), .request_offset(request_offset[1]), .queue(queue[1]),
     .control(control[1]));
   frame_read_copy copy_c (
     .clk, .reset(reset[2]), .other_1(state[0]), .other_2(state[1]), .state(state[2]),
-    .committed_gray(committed_gray[2]), .acknowledge(acknowledge[2][0]), .tx_byte_read, .tx_frame_done,
+    .committed_gray(committed_gray[2]), .acknowledge(acknowledge[2][0]),
+    .tx_byte_read(tx_byte_read[2]), .tx_frame_done(tx_frame_done[2]),
     .scrub_found, .freed_gray(freed_gray[2]), .request(request[2][0]),
     .request_datagram(request_datagram[2]), .request_offset(request_offset[2]), .queue(queue[2]),
     .control(control[2]));
@@ -377,10 +381,10 @@ module frame_buffer
   // read side, eth_tx_clk
   input  logic                         read_clk,
   input  logic [2:0]                   read_reset,
-  output logic                         tx_frame_ready,
-  input  logic                         tx_byte_read,
+  output logic [2:0]                   tx_frame_ready,
+  input  logic [2:0]                   tx_byte_read,
   output logic [7:0]                   tx_byte,
-  input  logic                         tx_frame_done
+  input  logic [2:0]                   tx_frame_done
 );
 
   // --------------------------------------------------------------------------
@@ -509,7 +513,9 @@ module frame_buffer
   // --------------------------------------------------------------------------
   // Read datapath
   // --------------------------------------------------------------------------
+  /* verilator lint_off UNUSEDSIGNAL */
   frame_queue_t                  queue_voted;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [FRAME_WORD_BITS-1:0]    raw_word;
   logic [FRAME_WORD_BITS-1:0]    checked_word;
   capture_pkg::secded_syndrome_t check;
@@ -517,7 +523,7 @@ module frame_buffer
   // a packed array, so the four words stay flops and never become LUT RAM
   logic [QUEUE_WORDS-1:0][FRAME_DATA_BITS-1:0] queue;
   logic [FRAME_DATA_BITS-1:0]    head;
-  logic [7:0]                    byte_pipe [2];
+  logic [7:0]                    lane_byte;
 
   tmr_vote #(.WIDTH($bits(frame_queue_t))) queue_vote (
     .a(queue_copy[0]), .b(queue_copy[1]), .c(queue_copy[2]), .q(queue_voted));
@@ -540,21 +546,27 @@ module frame_buffer
     else                     scrub_found <= read_voted.scrub_capture
                                             && capture_pkg::secded_corrected(check, FRAME_DATA_BITS, FRAME_HAMMING);
 
-  // transmit bytes, three cycles after the read request
+  // Transmit bytes, three cycles after the read request: the copies
+  // register the request, then the lane is selected, then tx_byte.
   assign head = queue[queue_voted.read_pointer];
 
   always_ff @(posedge read_clk or posedge read_frame_reset[0])
     if (read_frame_reset[0]) begin
-      byte_pipe[0] <= '0;
-      byte_pipe[1] <= '0;
-      tx_byte      <= '0;
+      lane_byte <= '0;
+      tx_byte   <= '0;
     end else begin
-      byte_pipe[0] <= head[8*queue_voted.lane +: 8];
-      byte_pipe[1] <= byte_pipe[0];
-      tx_byte      <= byte_pipe[1];
+      lane_byte <= head[8*queue_voted.lane +: 8];
+      tx_byte   <= lane_byte;
     end
 
-  assign tx_frame_ready = queue_voted.ready;
+  // one ready bit per copy, straight from its register
+  for (genvar i = 0; i < 3; i++) begin : g_ready
+    /* verilator lint_off UNUSEDSIGNAL */
+    frame_queue_t copy_queue;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign copy_queue        = queue_copy[i];
+    assign tx_frame_ready[i] = copy_queue.ready;
+  end
 
   // --------------------------------------------------------------------------
   // Statistics

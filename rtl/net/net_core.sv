@@ -35,10 +35,10 @@ module net_core
   input  logic [95:0]   tx_dest,
 
   // event builder, eth_tx_clk
-  input  logic          tx_frame_ready,
-  output logic          tx_byte_read,
+  input  logic [2:0]    tx_frame_ready,
+  output logic [2:0]    tx_byte_read,
   input  logic [7:0]    tx_byte,
-  output logic          tx_frame_done,
+  output logic [2:0]    tx_frame_done,
 
   // register bus, eth_tx_clk
   input  logic          reg_valid,

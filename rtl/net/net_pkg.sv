@@ -298,6 +298,7 @@ package net_pkg;
     logic        event_lost;
     logic        done_sent;
     logic        done;
+    logic        byte_read;
     logic        response_take;
     logic        reply_take;
     logic        response_done;

@@ -25,6 +25,7 @@ module net_tx_copy
   input  logic      frame_end,
   input  logic      at_done,
   input  logic      before_done,
+  input  logic      read_window,
   output tx_state_t state
 );
 
@@ -84,6 +85,10 @@ module net_tx_copy
       next.response_done = (voted.kind == FRAME_RESPONSE);
       next.reply_done    = (voted.kind == FRAME_ICMP) || (voted.kind == FRAME_ARP);
     end
+
+    // The byte read strobe leaves the unit from this register, so it is
+    // decided one cycle ahead from the frame position and the next state.
+    next.byte_read = voted.busy && read_window && next.busy && next.kind == FRAME_EVENT && !next.event_lost;
   end
 
   always_ff @(posedge clk or posedge reset)
@@ -110,10 +115,10 @@ module net_tx
   input  logic [15:0]            event_port_voted,
 
   // event builder
-  input  logic                   tx_frame_ready,
-  output logic                   tx_byte_read,
+  input  logic [2:0]             tx_frame_ready,
+  output logic [2:0]             tx_byte_read,
   input  logic [7:0]             tx_byte,
-  output logic                   tx_frame_done,
+  output logic [2:0]             tx_frame_done,
 
   // response queue, read side
   input  logic [2:0]             response_ready,
@@ -156,22 +161,23 @@ module net_tx
   logic      frame_end;
   logic      at_done;
   logic      before_done;
+  logic      read_window;
 
   net_tx_copy copy_a (
     .clk, .reset(reset[0]), .other_1(state[1]), .other_2(state[2]),
-    .event_ready(tx_frame_ready), .response_ready(response_ready[0]), .reply_ready(reply_ready[0]),
-    .reply_arp, .frame_end, .at_done, .before_done, .state(state[0]));
+    .event_ready(tx_frame_ready[0]), .response_ready(response_ready[0]), .reply_ready(reply_ready[0]),
+    .reply_arp, .frame_end, .at_done, .before_done, .read_window, .state(state[0]));
   net_tx_copy copy_b (
     .clk, .reset(reset[1]), .other_1(state[0]), .other_2(state[2]),
-    .event_ready(tx_frame_ready), .response_ready(response_ready[1]), .reply_ready(reply_ready[1]),
-    .reply_arp, .frame_end, .at_done, .before_done, .state(state[1]));
+    .event_ready(tx_frame_ready[1]), .response_ready(response_ready[1]), .reply_ready(reply_ready[1]),
+    .reply_arp, .frame_end, .at_done, .before_done, .read_window, .state(state[1]));
   net_tx_copy copy_c (
     .clk, .reset(reset[2]), .other_1(state[0]), .other_2(state[1]),
-    .event_ready(tx_frame_ready), .response_ready(response_ready[2]), .reply_ready(reply_ready[2]),
-    .reply_arp, .frame_end, .at_done, .before_done, .state(state[2]));
+    .event_ready(tx_frame_ready[2]), .response_ready(response_ready[2]), .reply_ready(reply_ready[2]),
+    .reply_arp, .frame_end, .at_done, .before_done, .read_window, .state(state[2]));
 
-  logic [2:0] done_copies;
-
+  // The event builder ports carry one bit per copy, straight from the copy
+  // registers, because the builder sits far away in the floorplan.
   for (genvar i = 0; i < 3; i++) begin : g_commands
     // copies of array elements, which Icarus cannot select members from
     /* verilator lint_off UNUSEDSIGNAL */
@@ -182,10 +188,9 @@ module net_tx
     assign response_done[i] = copy_state.response_done;
     assign reply_take[i]    = copy_state.reply_take;
     assign reply_done[i]    = copy_state.reply_done;
-    assign done_copies[i]   = copy_state.done;
+    assign tx_byte_read[i]  = copy_state.byte_read;
+    assign tx_frame_done[i] = copy_state.done;
   end
-
-  tmr_vote #(.WIDTH(1)) vote_done (.a(done_copies[0]), .b(done_copies[1]), .c(done_copies[2]), .q(tx_frame_done));
 
   /* verilator lint_off UNUSEDSIGNAL */
   tx_state_t voted;
@@ -227,12 +232,13 @@ module net_tx
   logic                   in_fetch;
   logic [1:0]             fetch_phase;
   logic                   fetch_now;
-  logic                   read_window;
 
   assign frame_end   = voted.busy && (position == frame_last);
   assign at_done     = (position == done_at);
   assign before_done = (position < done_at);
   assign fetch_now   = voted.busy && in_fetch && (fetch_phase == 2'd0) && (position < fetch_stop);
+  assign read_window = (position >= LENGTH_BITS'(TX_EVENT_FIRST - 1))
+                       && (position < LENGTH_BITS'(TX_EVENT_FIRST + EVENT_PAYLOAD - 1));
 
   always_ff @(posedge clk) begin
     if (voted.starting) begin
@@ -280,9 +286,6 @@ module net_tx
       if (position == payload_start - LENGTH_BITS'(TX_FETCH_LEAD)) in_fetch <= 1'b1;
       if (in_fetch) fetch_phase <= (fetch_phase == 2'd2) ? 2'd0 : fetch_phase + 2'd1;
     end
-
-    read_window <= voted.busy && (position >= LENGTH_BITS'(TX_EVENT_FIRST - 1))
-                   && (position < LENGTH_BITS'(TX_EVENT_FIRST + EVENT_PAYLOAD - 1));
   end
 
   // queue reads leave from a register, one cycle after they are decided
@@ -294,7 +297,6 @@ module net_tx
 
   assign response_next = fetch_strobe && (voted.kind == FRAME_RESPONSE);
   assign reply_next    = fetch_strobe && (voted.kind == FRAME_ICMP);
-  assign tx_byte_read  = voted.busy && (voted.kind == FRAME_EVENT) && !voted.event_lost && read_window;
 
   // ==========================================================================
   // Frame fields

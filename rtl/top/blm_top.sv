@@ -269,7 +269,7 @@ module blm_top
     .reg_ready(buffers_ready), .reg_response(buffers_response)
   );
 
-  logic       tx_frame_ready, tx_byte_read, tx_frame_done;
+  logic [2:0] tx_frame_ready, tx_byte_read, tx_frame_done;
   logic [7:0] tx_byte;
 
   event_builder builder (

@@ -408,7 +408,7 @@ task automatic scenario_reset(input bit sample_domain);
   if (sample_domain) sample_reset_request = 1'b1;
   else               eth_reset_request    = 1'b1;
   wait_cycles(3);
-  if (tx_frame_ready) fail("datagram offered while the frame buffer is in reset");
+  if (tx_frame_ready_copies != '0) fail("datagram offered while the frame buffer is in reset");
   wait_cycles(20);
   resync          = 1'b1;
   restart_numbers = sample_domain;

@@ -118,10 +118,16 @@ module tb_capture_event;
   logic [100:0]                 trigger_info;
   logic                         trigger_info_pop;
 
+  logic [2:0]                   tx_frame_ready_copies;
   logic                         tx_frame_ready;
   logic                         tx_byte_read = 1'b0;
   logic [7:0]                   tx_byte;
   logic                         tx_frame_done = 1'b0;
+
+  // the network model votes the three ready copies and drives every copy
+  assign tx_frame_ready = (tx_frame_ready_copies[0] & tx_frame_ready_copies[1])
+                          | (tx_frame_ready_copies[0] & tx_frame_ready_copies[2])
+                          | (tx_frame_ready_copies[1] & tx_frame_ready_copies[2]);
 
   logic                         reg_valid = 1'b0;
   bus_request_t                 reg_request = '0;
@@ -138,7 +144,8 @@ module tb_capture_event;
   event_builder builder (
     .clk(sample_clk), .reset(sample_reset), .request, .grant, .event_slot, .result_data,
     .result_uncorrectable, .trigger_info_valid, .trigger_info, .trigger_info_pop,
-    .eth_clk, .eth_reset, .tx_frame_ready, .tx_byte_read, .tx_byte, .tx_frame_done,
+    .eth_clk, .eth_reset, .tx_frame_ready(tx_frame_ready_copies), .tx_byte_read({3{tx_byte_read}}), .tx_byte,
+    .tx_frame_done({3{tx_frame_done}}),
     .reg_valid, .reg_request, .reg_ready(builder_ready), .reg_response(builder_response));
 
   // ==========================================================================

@@ -50,8 +50,8 @@ module tb;
   logic          sample_reg_ready, eth_reg_ready;
   bus_response_t sample_reg_response, eth_reg_response;
 
-  logic          tx_byte_read;
-  logic          tx_frame_done;
+  logic [2:0]    tx_byte_read;
+  logic [2:0]    tx_frame_done;
 
   net_phy_model #(.RX_PERIOD_PS(8002)) phy (
     .rgmii_rxc(eth_rx_clk), .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
@@ -61,7 +61,7 @@ module tb;
     .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .rx_packet_valid, .rx_packet_byte, .rx_packet_last, .rx_packet_ready, .rx_source,
     .tx_packet_valid, .tx_packet_byte, .tx_packet_last, .tx_packet_ready, .tx_dest,
-    .tx_frame_ready(1'b0), .tx_byte_read, .tx_byte(8'h00), .tx_frame_done,
+    .tx_frame_ready(3'b000), .tx_byte_read, .tx_byte(8'h00), .tx_frame_done,
     .reg_valid(eth_reg_valid), .reg_request(eth_reg_request), .reg_ready(eth_reg_ready),
     .reg_response(eth_reg_response));
 

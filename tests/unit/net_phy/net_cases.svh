@@ -330,7 +330,7 @@ task automatic test_reset();
   frames = phy.received_frames;
   tx_reset_request = 1'b1;
   repeat (6) @(posedge eth_tx_clk);
-  check(tx_byte_read === 1'b0 && reg_ready !== 1'b1, "transmit ports quiet in reset");
+  check(tx_byte_read_copies === 3'b000 && reg_ready !== 1'b1, "transmit ports quiet in reset");
   tx_reset_request = 1'b0;
   while (eth_tx_reset[0]) @(posedge eth_tx_clk);
 

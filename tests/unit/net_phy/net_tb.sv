@@ -54,9 +54,19 @@ module net_tb;
   logic [95:0]   tx_dest         = '0;
 
   logic          tx_frame_ready = 1'b0;
+  logic [2:0]    tx_byte_read_copies;
   logic          tx_byte_read;
   logic [7:0]    tx_byte = 'x;
+  logic [2:0]    tx_frame_done_copies;
   logic          tx_frame_done;
+
+  // the event builder model votes the three copies of each strobe
+  assign tx_byte_read  = (tx_byte_read_copies[0] & tx_byte_read_copies[1])
+                         | (tx_byte_read_copies[0] & tx_byte_read_copies[2])
+                         | (tx_byte_read_copies[1] & tx_byte_read_copies[2]);
+  assign tx_frame_done = (tx_frame_done_copies[0] & tx_frame_done_copies[1])
+                         | (tx_frame_done_copies[0] & tx_frame_done_copies[2])
+                         | (tx_frame_done_copies[1] & tx_frame_done_copies[2]);
 
   logic          reg_valid = 1'b0;
   bus_request_t  reg_request = '0;
@@ -78,7 +88,8 @@ module net_tb;
     .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .rx_packet_valid, .rx_packet_byte, .rx_packet_last, .rx_packet_ready, .rx_source,
     .tx_packet_valid, .tx_packet_byte, .tx_packet_last, .tx_packet_ready, .tx_dest,
-    .tx_frame_ready, .tx_byte_read, .tx_byte, .tx_frame_done,
+    .tx_frame_ready({3{tx_frame_ready}}), .tx_byte_read(tx_byte_read_copies), .tx_byte,
+    .tx_frame_done(tx_frame_done_copies),
     .reg_valid, .reg_request, .reg_ready, .reg_response);
 
   // ==========================================================================
@@ -461,8 +472,8 @@ module net_tb;
 
   always @(posedge eth_tx_clk) begin
     if (eth_tx_reset[0] || event_reset) begin
-      check(!eth_tx_reset[0] || tx_byte_read !== 1'b1, "tx_byte_read in transmit reset");
-      check(tx_frame_done !== 1'b1, "tx_frame_done for a datagram whose buffer was reset");
+      check(!eth_tx_reset[0] || (|tx_byte_read_copies) !== 1'b1, "tx_byte_read in transmit reset");
+      check((|tx_frame_done_copies) !== 1'b1, "tx_frame_done for a datagram whose buffer was reset");
       event_reads = 0;
       event_pipe_valid <= '0;
       tx_byte <= 'x;
