@@ -40,10 +40,12 @@ DEFAULT_BAND = "upper"
 
 # Multiplier windows of the channel processors. Left to itself, the placer
 # put a channel's multipliers up to 90 columns from its filter registers.
-# Each channel gets six neighbouring MULT18X18D sites in DSP row 34 or 58,
-# the channels of ADC A on the left half and those of ADC B on the right.
-DSP_ROWS = (58, 34)
-DSP_SITES_PER_CHANNEL = 6
+# Each channel gets a window of eight neighbouring MULT18X18D sites for its
+# six multipliers, six windows to each of the three DSP rows. A window with
+# no spare site kept the static placer from legalising the multipliers.
+DSP_ROWS = (10, 34, 58)
+DSP_WINDOW = 8
+DSP_MULTIPLIERS = 6
 CHANNELS = 16
 
 
@@ -140,12 +142,11 @@ def constrain(context):
             dsp_sites.setdefault(y, []).append(x)
     windows = {}
     for channel in range(CHANNELS):
-        half, slot = divmod(channel, CHANNELS // 2)
-        row = DSP_ROWS[slot // 4]
+        row = DSP_ROWS[channel % len(DSP_ROWS)]
+        slot = channel // len(DSP_ROWS)
         columns = sorted(dsp_sites[row])
-        columns = columns[:len(columns) // 2] if half == 0 else columns[len(columns) // 2:]
-        window = columns[(slot % 4) * DSP_SITES_PER_CHANNEL:(slot % 4 + 1) * DSP_SITES_PER_CHANNEL]
-        if len(window) != DSP_SITES_PER_CHANNEL:
+        window = columns[slot * DSP_WINDOW:(slot + 1) * DSP_WINDOW]
+        if len(window) != DSP_WINDOW:
             raise RegionError(f"DSP row {row} has no window for channel {channel}")
         windows[channel] = (row, window[0], window[-1])
         context.createRectangularRegion(f"dsp_{channel}", window[0], row, window[-1], row)
@@ -157,8 +158,8 @@ def constrain(context):
             context.constrainCellToRegion(name, f"dsp_{channel}")
             multipliers[channel] += 1
     for channel, count in multipliers.items():
-        if count > DSP_SITES_PER_CHANNEL:
-            raise RegionError(f"channel {channel} has {count} multipliers for {DSP_SITES_PER_CHANNEL} sites")
+        if count > DSP_MULTIPLIERS:
+            raise RegionError(f"channel {channel} has {count} multipliers, more than {DSP_MULTIPLIERS}")
 
     for key in sorted(used):
         for kind, count in used[key].items():
