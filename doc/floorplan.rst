@@ -13,56 +13,86 @@ Every protected block has three copies, ``copy_a``, ``copy_b`` and
 ``copy_c``, and each copy is placed in its own region. The regions A, B and C
 are horizontal stripes across the full width of the device in the order A, B,
 C, A, B, C from the top, separated by one gap row, so a local upset that
-spans neighbouring tiles can reach at most one copy. Datapath cells are not
+spans neighbouring tiles can reach at most one copy. The six stripes form two
+bands of three, and each unit keeps all three of its copies in one band, so
+each copy of a unit lies in one rectangular stripe. Datapath cells are not
 constrained and may be placed anywhere, the gap rows included. The stripes
 are listed in the following table, in tile rows (Y) of the LFE5U-85F.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 18 18 18 20
+   :widths: 12 12 14 18 18 18 20
 
    * - Region
+     - Band
      - Rows
      - Logic rows
      - EBR rows
      - DSP rows
      - Gap below
    * - A
+     - upper
      - 2 to 16
      - 14
      - \-
      - 10
      - 17
    * - B
+     - upper
      - 18 to 32
      - 14
      - 22
      - \-
      - 33
    * - C
+     - upper
      - 34 to 48
      - 13
      - 46
      - 34
      - 49
    * - A
+     - lower
      - 50 to 63
      - 13
      - \-
      - 58
      - 64
    * - B
+     - lower
      - 65 to 78
      - 13
      - 70
      - \-
      - 79
    * - C
+     - lower
      - 80 to 93
      - 13
      - 82
      - \-
      - \-
+
+The units are given to the bands in the following table. The lower band is
+next to the ADC banks, and the split puts about 7,000 copy cells into each
+stripe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Band
+     - Units
+   * - upper
+     - ``net``, ``control_top``, ``event_builder``, ``sample_regs``
+   * - lower
+     - both ``adc_capture``, the 16 ``channel_proc``, ``capture_buffers``,
+       ``permit``, ``timing_trigger``
+
+Each channel's six MULT18X18D are held to a window of eight neighbouring
+sites in one DSP row, channel k in row 10, 34 or 58 for k mod 3 equal to 0, 1
+or 2. Without the windows the placer put a channel's multipliers up to 90
+columns from its filter registers.
 
 2 Device Rows
 =============
@@ -126,41 +156,58 @@ one side only.
 ===================
 
 ``scripts/regions.py`` runs as ``nextpnr-ecp5 --pre-place scripts/regions.py``.
-It creates each region with ``ctx.createRectangularRegion`` for its first
-stripe and adds the bels of its second stripe with ``ctx.addBelToRegion``. It
-then calls ``ctx.constrainCellToRegion`` for every cell whose hierarchical
-name has a path component ``copy_a``, ``copy_b`` or ``copy_c``. nextpnr joins
-the instance path of a flattened cell name with dots (for example
+It creates one region per stripe with ``ctx.createRectangularRegion`` and
+calls ``ctx.constrainCellToRegion`` for every cell whose hierarchical name
+has a path component ``copy_a``, ``copy_b`` or ``copy_c``, choosing the
+stripe of that copy in the band of the cell's unit. nextpnr joins the
+instance path of a flattened cell name with dots (for example
 ``scrubber.copy_b.count_TRELLIS_FF_Q_9``), and both dots and slashes are
-accepted as separators. The script prints the cells constrained in each
-region by type against the sites, and it stops with an error for a cell whose
-name names two copies, for a cell type that does not fit its region, and for
-a device of another size.
+accepted as separators. It also creates the multiplier windows. The script
+prints the cells constrained in each region and stripe by type against the
+sites, and it stops with an error for a cell whose name names two copies, for
+a cell type that does not fit its stripe, and for a device of another size.
+
+``scripts/region_repair.py`` runs as ``--pre-route``. It moves every copy
+cell that the placer left outside its stripe to the nearest free site of the
+stripe at which both the new and the old slice stay legal, and it stops the
+run for a carry-chain cell, which cannot move alone. ``make pnr`` then runs
+``tests/unit/regions_place/check_regions.py`` on the routed netlist, which
+fails for a copy cell outside its stripe or for two copies closer than two
+rows in one column.
 
 5 Tool Requirements
 ===================
 
-Two tool behaviours decide whether the regions hold.
+Four tool behaviours decide whether the regions hold.
 
 * ``read_slang`` flattens the design unless it is called with
   ``--best-effort-hierarchy``. Flattened, the three copies of a block are
   identical logic and Yosys merges them, so the test design shrank from 466
   to 182 cells and lost its copies. Every synthesis of protected logic must
   use ``--best-effort-hierarchy``, so that ``keep_hierarchy`` takes effect.
-* With the default ``heap`` placer, nextpnr-ecp5 0.11 left 2 of the 408 copy
-  cells of the test design outside their stripe (two LUTs of ``copy_c`` placed
-  in the slices of an unconstrained voter LUT in row 32). The ``static``
-  placer kept every cell inside. The flow must use ``--placer static`` and
-  run the placement check after every placement.
+* nextpnr-ecp5 0.11 does not keep every constrained cell in its region. The
+  legaliser leaves some, and a refinement swap moves a copy cell to the site
+  of an unconstrained cell without testing its region. The first full
+  placement with stripe regions left 910 copy cells outside their stripe
+  (seed 1), all moved back by the repair step.
+* The refinement draws a cell's moves from a small window around it, limited
+  to the bounding box of its region. With the earlier regions of two stripes
+  each, a cell left in the rows of another region between its two stripes
+  found no legal move, and the refinement stalled in its first iteration on
+  every seed and with both placers. Every region is therefore one rectangle.
+* With the default ``heap`` placer, the test design had 2 of its 408 copy
+  cells outside their stripe, and the full design with a placement density of
+  0.7 failed to legalise a carry chain. The flow uses ``--placer static``.
 
 6 Verification
 ==============
 
 ``tests/unit/regions_place`` synthesizes a design with a triplicated scrub
 timer, a triplicated setting and a triplicated reset synchronizer, places it
-with the script and the static placer, and checks with
+with the script, the static placer and the repair step, and checks with
 ``tests/unit/regions_place/check_regions.py`` that every placed copy cell lies
-in a row of its region. The results are listed in the following table.
+in its stripe and that no two copies come closer than two rows. The results
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +215,16 @@ in a row of its region. The results are listed in the following table.
 
    * - Run
      - Result
-   * - static placer, with the script
-     - 136 cells per region, 0 outside (A in rows 52 to 61, B 65 to 68,
-       C 45 to 48)
-   * - static placer, without the script (planted)
-     - 272 copy cells outside their region, check fails
-   * - heap placer, with the script
+   * - static placer, script and repair
+     - 136 cells per region, 3 cells of ``copy_c`` left in gap row 33 by the
+       placer and moved back, 0 outside, copies at least 2 rows apart
+   * - static placer, script, no repair
+     - the same 3 cells outside their stripe, check fails
+   * - static placer, neither (planted)
+     - copy cells outside their region and copies closer than 2 rows, check
+       fails
+   * - heap placer, with the script (earlier two-stripe regions)
      - 2 copy cells outside their region, check fails
 
-The full design has not been placed with the regions.
+The full design is placed with the same flow by ``make pnr``. Its results are
+recorded in the place-and-route run records.
