@@ -1116,7 +1116,7 @@ Processor and Sample Registers, section 7.5).
        own write bus. The bus carries the host or apply data in a write cycle
        and the scrub register otherwise. The consumer votes next to its use
      - 3 flops and about 1 LUT4. The bank of 16 words of 148 bits measures
-       0.97 LUT4 per bit, its word multiplexer included
+       0.99 LUT4 per bit, its word multiplexer included
    * - Session table (``regproto_table``)
      - each copy holds the four entries with a clock enable, every reader
        sees them through a vote, and a scrubber in three copies rewrites one
@@ -1155,6 +1155,12 @@ and the next pass corrects. The scrub write is dropped and retried when a host
 write reached the same word in the select cycle, when a host write to that
 copy holds its bus in the write cycle, or when the multiplexer served a
 register read in the select cycle.
+
+The sequencer holds its word both as an index and as a one-hot select, which
+steps with the index and is protected with it. The word enables of the copies
+and the scrub select of the multiplexer are a vote of these flops, with no
+decoder between the sequencer and the words. A register read decodes its word
+address in the cycle of the read, so the read port keeps its timing.
 
 Without reads or writes a pass of a bank takes 6 cycles a word. The applied
 channel settings (16 words) take 96 cycles, 1.2 us, and every bank of the

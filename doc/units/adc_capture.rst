@@ -465,10 +465,11 @@ than at measurement, which no ADC shows, would break a kept latency. The
 must not be written while an alignment or a measurement runs. The unit was not
 run on the device.
 
-The setting banks read and scrub their words through a multiplexer of the
-voted scrub word, a word decode and an AND-OR over every word, seven LUT
-levels with 18 words. It limits ``sclk`` to about 130 to 140 MHz until the
-bank registers its decode. The DELAYF delay counters themselves are not
+The setting banks take their scrub select from a vote of one-hot flops, but
+a register read still decodes its word in the cycle of the request. A read of
+the host bank, from the registered request through the read select of the
+window, the decode and the AND-OR, is five or six LUT levels and limits
+``sclk`` to about 166 to 175 MHz. The DELAYF delay counters themselves are not
 triplicated, and an upset in one moves its lane until the next ``ALIGN``.
 
 5 Registers
@@ -668,8 +669,9 @@ vote. The protected flops of one copy are counted in the following table.
    * - command toggles (``capture_toggle_copy``)
      - 3
      - dynamic
-   * - scrub sequencers of the host, lane and kept banks
-     - 22
+   * - scrub sequencers of the host, lane and kept banks, with the one-hot
+       words of the host and lane banks
+     - 49
      - dynamic
    * - marker samplers and ``tmr_sync`` flops
      - 34
@@ -685,8 +687,8 @@ vote. The protected flops of one copy are counted in the following table.
      - 8
      - setting
 
-That is 278 dynamic flops, 288 setting bits and 34 synchronizer flops per
-copy, 600 in all, which ``scripts/check_copies.py`` counts in the netlist. The
+That is 305 dynamic flops, 288 setting bits and 34 synchronizer flops per
+copy, 627 in all, which ``scripts/check_copies.py`` counts in the netlist. The
 registered outputs of the sequencer (lane bank write, serial port start, frame
 restart, one-hot DELAYF lane and requests) are reloaded from the vote every
 cycle and reach only their own copy of the bank, port or tracker. Every DELAYF
@@ -840,6 +842,5 @@ make one seed fail.
 
 The timing of the unit alone is recorded in ``runs/ooc_adc_capture.md``.
 ``sample_clk`` meets its target and the crossings stay within their bounds.
-``sclk`` reaches 132 to 140 MHz, limited by the read and scrub multiplexer of
-the lane and host setting banks, and misses both the 187 MHz target and, on
-one of three seeds, the 140 MHz operating clock.
+``sclk`` reaches 166 to 175 MHz, limited by register reads through the host
+setting bank's multiplexer, and misses the 187 MHz target.

@@ -484,8 +484,10 @@ one cycle, with one strobe per copy from the protected request logic.
 
 A triplicated sequencer in the copies walks the words and rewrites one copy
 at a time, all words of copy a, then of copy b, then of copy c, two cycles a
-word. In the select cycle the word multiplexer registers the voted word into
-the scrub register. In the write cycle the copy being scrubbed loads it.
+word. It keeps the word as an index and as a one-hot select that steps with
+it, so the word enables and the multiplexer select are a vote of flops. In
+the select cycle the word multiplexer registers the voted word into the scrub
+register. In the write cycle the copy being scrubbed loads it.
 Because only one copy is written in a cycle, an upset of the scrub register,
 of the multiplexer or of the vote corrupts at most one copy, which the vote
 masks and the next pass corrects. The scrub write is dropped and retried in
@@ -530,8 +532,8 @@ The cost per stored bit is listed in the following table for the 16-word,
      - LUT4 per bit
      - Flops per bit
    * - Copies: bus multiplexer, clock enables, sequencer
-     - 0.27
-     - 3.01
+     - 0.29
+     - 3.03
    * - Word multiplexer and its decoder, shared with readback
      - 0.70
      - 0.06
@@ -539,12 +541,12 @@ The cost per stored bit is listed in the following table for the 16-word,
      - 0
      - 0
    * - Total
-     - 0.97
-     - 3.07
+     - 0.99
+     - 3.09
 
 The applied settings take three such banks rather than one, so that each
 field group of an apply has its own write strobe. The two extra sequencers,
-decoders and sets of word enables cost about 470 LUT4. A bank whose consumer
+decoders and sets of word enables cost about 550 LUT4. A bank whose consumer
 does not vote every bit needs one more LUT4 per bit for the vote.
 ``tmr_setting`` needs about 6 LUT4 per bit in its three copies, because every
 copy flop takes a five-input function, and a readback multiplexer beside it.
@@ -669,11 +671,11 @@ three flops.
      - \-
      - 1
    * - Bank sequencers (three applied banks, staging, masks)
-     - 37
+     - 96
      - \-
      - 1
    * - Total
-     - 688
+     - 747
      - 2,548
      -
 

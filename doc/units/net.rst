@@ -660,17 +660,17 @@ Each is held three times. The counts are those of the synthesized netlist.
      - \-
      - step 3, address 10, cancel flag
    * - register window
-     - 17
+     - 24
      - 176
-     - answer flag, bank sequencers 6, 5 and 5; card and event addresses
+     - answer flag, bank sequencers 9, 7 and 7; card and event addresses
    * - synchronizers (``tmr_sync``, two stages)
      - 214
      - \-
      - card address 160, queue slot pointers and handshakes 54
    * - Total
-     - 400
+     - 407
      - 176
-     - 1,200 and 528 flops
+     - 1,221 and 528 flops
 
 5.2 Datapath registers
 ----------------------
@@ -763,7 +763,8 @@ pointers differ by 0 to 4. The clear wait counts 32 cycles (5 bits). The
 read side fetches in 8 steps (3 bits). The receive end-of-frame sequence has
 13 steps (4 bits), the response writer's 7 steps (3 bits). The scrubber walks
 1,024 words (10 bits) in 5 steps (3 bits). The card bank's sequencer holds a
-2-bit index for its 3 words, each event bank's a 1-bit index for its 2. In the datapath, the receive position counts
+2-bit index and a 3-bit one-hot word for its 3 words, each event bank's a 1-bit
+index and a 2-bit one-hot word for its 2. In the datapath, the receive position counts
 to 1,518 and saturates in 11 bits, the transmit position reaches 1,122 for an
 event frame (11 bits), a byte count holds up to 1,476 (11 bits), a word
 offset up to 511 (9 bits, 8 in the request and response queues) and the

@@ -451,13 +451,13 @@ and the activity are 144 of the 202 bits of the trigger.
      - 4
      - \-
    * - setting bank: words and its sequencer
-     - 7
+     - 12
      - 57
    * - Total per copy
-     - 327
+     - 332
      - 57
 
-The three copies hold 981 dynamic and 171 setting flip-flops, 1,152 in all.
+The three copies hold 996 dynamic and 171 setting flip-flops, 1,167 in all.
 
 8.2 Unprotected status registers
 --------------------------------

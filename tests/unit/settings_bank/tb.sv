@@ -95,6 +95,27 @@ module tb;
     return dut.copy_a.state[1];
   endfunction
 
+  // Moves the one-hot word select of one copy to another word, as after a
+  // hit, and checks that the copy takes the vote again in the next cycle.
+  localparam int SELECT_LOW = INDEX_BITS + 4;
+
+  logic [WORDS+SELECT_LOW-1:0] select_hit;
+
+  task automatic select_upset(input string what, input int copy, input int w);
+    select_hit = dut.copy_a.state;
+    select_hit[SELECT_LOW +: WORDS] = WORDS'(1) << w;
+    case (copy)
+      0:       begin force dut.copy_a.state = select_hit; #1 release dut.copy_a.state; end
+      1:       begin force dut.copy_b.state = select_hit; #1 release dut.copy_b.state; end
+      default: begin force dut.copy_c.state = select_hit; #1 release dut.copy_c.state; end
+    endcase
+    @(negedge clk);
+    if (dut.copy_a.state !== dut.copy_b.state || dut.copy_a.state !== dut.copy_c.state) begin
+      errors++;
+      $display("%s: sequencer copies still differ", what);
+    end
+  endtask
+
   // returns at the negedge that starts the given cycle of the given scrub step
   task automatic wait_step(input int w, input int copy, input logic write_cycle);
     int waited = 0;
@@ -157,6 +178,17 @@ module tb;
     readback("readback over an upset copy", 3);
     repeat (2 * 3 * WORDS + 4) @(negedge clk);
     check("scrub repair");
+
+    // an upset of the word select in the write cycle of the same copy
+    wait_step(2, 1, 1'b1);
+    select_upset("select upset in the write cycle", 1, 3);
+    check("select upset in the write cycle");
+
+    // an upset of the word select in the select cycle
+    wait_step(1, 2, 1'b0);
+    select_upset("select upset in the select cycle", 0, 4);
+    repeat (2 * 3 * WORDS + 4) @(negedge clk);
+    check("select upset in the select cycle");
 
     // host write in the select cycle of a scrub of the same word
     wait_step(2, 1, 1'b0);

@@ -107,9 +107,9 @@ hold, the routed crossing delays and the bitstream are not checked.
 - The region-constrained placement stalls (see above); the floorplan of
   interleaved stripes is not yet shown to place.
 - No clock meets its target on the full device. Out of context every unit
-  meets its clock except the ADC capture's `adc_x_sclk` (132 to 140 MHz
-  against a 187 MHz goal, limited by the setting bank's word decode, which
-  should be registered one cycle ahead).
+  meets its clock except the ADC capture's `adc_x_sclk` (166 to 175 MHz
+  against a 187 MHz goal, limited by register reads through the host setting
+  bank's multiplexer, whose word is decoded in the cycle of the read).
 - The LUT budget is projected at 82% with the recorder and boot control,
   against the 80% limit (Specification, section 4.5).
 - The clock monitor finds a stopped `sample_clk` in about 0.3 us, but a 1%

@@ -224,3 +224,56 @@ at 2, so a scan can miss the one edge of a lane. The previous sequence timing
 passed seeds 1 to 7, the first version of the new one failed seeds 5 and 7,
 and the final one, whose dwell step matches the previous cycle count, passes
 seeds 1 to 7.
+
+## 2026-12-21: setting bank word select from flops
+
+The worst `sclk` path of every seed ran through `tmr_setting_bank`: the vote
+of the binary scrub word, the read or scrub select, the word decode and the
+AND-OR into `selected`. The scrub sequencer of each bank copy now also holds
+its word as a one-hot select, which rotates when the index steps and is
+reloaded from the vote every cycle with the rest of the sequencer. The word
+enables of the copies and the scrub select of the multiplexer are a vote of
+these flops. A register read still decodes `read_word` in the cycle of
+`read`, so the bank's ports keep their timing.
+
+With only that change the three seeds gave 149.7, 150.4 and 143.1 MHz. Abc
+mapped the AND-OR inside the unit with the select entering at the fourth
+level, balanced for the word votes in front of it rather than for the select.
+The AND-OR is therefore a kept module of its own (`tmr_setting_bank_mux`),
+which takes the select through at most three levels and costs 68 LUT4 in
+this unit. The
+previous bank was run from a copy of the tree with the same commands
+(synthesis as above, `run_timing.sh` with seeds 1 to 3).
+
+The following table compares the unit before and after the change.
+
+| Item | Before | After |
+|---|---|---|
+| LUT4 of the unit alone (yosys) | 5,083 and 193 CCU2C | 5,236 and 193 CCU2C |
+| Flops of the unit alone | 3,916 | 3,997 |
+| TRELLIS_COMB placed with the harness, seed 1 | 5,725 | 5,862 |
+| `sclk`, seeds 1, 2, 3 (MHz) | 140.43, 139.06, 137.82 | 169.72, 166.42, 174.58 |
+| `sample_clk`, seeds 1, 2, 3 (MHz) | 119.12, 117.86, 118.44 | 120.11, 114.56, 124.77 |
+
+The 81 flops are the one-hot words of the lane bank (18) and the host bank
+(9) in each copy. The kept bank has one word, and its select is a constant.
+
+```
+ERROR: Max frequency for clock 'sclk': 166.42 MHz (FAIL at 187.06 MHz)
+clk-to-q  0.40  0.40 unit.regs.stage_word_TRELLIS_FF_Q
+logic     0.18  1.50 unit.regs.host_bank.read_word_LUT4_Z_3
+logic     0.18  3.74 unit.regs.host_bank.decode.one_hot_LUT4_Z
+logic     0.18  5.89 unit.regs.host_bank.mux.choice_LUT4_Z_7
+setup     0.00  6.01 unit.regs.host_bank.selected_TRELLIS_FF_Q_7
+1.48 ns logic, 4.53 ns routing, 6 logic cells
+```
+
+The worst path of every seed is now a register read of the host bank: the
+registered request of the window, its read and word select
+(`stage_host_read || fetch_read` and `stage_host_read ? stage_word :
+fetch_word`), the read decode and the AND-OR, five or six LUT levels with 4.4
+to 4.6 ns of routing. The bank cannot register that decode without answering
+a cycle later, so the next step is a read word that the window registers
+itself. That was not done here. The 187 MHz target is still missed, hold was
+not checked and the harness has no placement regions. The crossings stay
+within their bounds on all three seeds.
