@@ -58,13 +58,21 @@ pack: build/synth/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only 2>&1 | tee build/synth/pack.log | tail -5
 	! grep -q "^ERROR" build/synth/pack.log
 
+# A route that has not converged after PNR_TIMEOUT seconds fails the stage.
+# The pre-route step writes the placement, so a failed route still gets its
+# placement picture.
+PNR_TIMEOUT ?= 10800
+
 build/pnr/seed$(SEED)/$(TOP).config: build/synth/$(TOP).json $(LPF) scripts/regions.py scripts/region_repair.py
 	@mkdir -p $(@D)
-	python3 scripts/stage.py pnr_seed$(SEED) $@ --inputs $^ -- \
-	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place scripts/regions.py \
+	BLM_PLACEMENT=$(@D)/placement.tsv python3 scripts/stage.py pnr_seed$(SEED) $@ --inputs $^ -- \
+	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place scripts/regions.py \
 	    --pre-route scripts/region_repair.py --placer static --router router2 --seed $(SEED) \
 	    --textcfg $@ --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json \
-	    --log $(@D)/nextpnr.log
+	    --log $(@D)/nextpnr.log; \
+	status=$$?; \
+	if [ -f $(@D)/placement.tsv ]; then python3 scripts/placement_png.py $(@D)/placement.tsv $(@D)/placement.png; fi; \
+	exit $$status
 	python3 scripts/check_globals.py $(@D)/nextpnr.log $(@D)/routed.json
 	python3 tests/unit/regions_place/check_regions.py $(@D)/routed.json
 

@@ -39,11 +39,19 @@ def write_png(path, width, height, pixels):
 
 def main():
     netlist, output = sys.argv[1], sys.argv[2]
-    design = json.load(open(netlist))
-    top = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top"))
+    placed = []
+    if netlist.endswith(".tsv"):
+        # written by the pre-route step, so a run that does not finish routing
+        # still has its placement
+        for line in open(netlist):
+            name, _, bel = line.rstrip("\n").partition("\t")
+            placed.append((name, bel))
+    else:
+        design = json.load(open(netlist))
+        top = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top"))
+        placed = [(name, cell.get("attributes", {}).get("NEXTPNR_BEL", "")) for name, cell in top["cells"].items()]
     cells = []
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+    for name, bel in placed:
         match = BEL.match(bel)
         if match:
             cells.append((int(match.group(1)), int(match.group(2)), region_of(name)))

@@ -79,9 +79,18 @@ def repair(context, floorplan):
     return len(stray), moved, stuck
 
 
+def write_placement(context, path):
+    with open(path, "w") as handle:
+        for name, cell in context.cells:
+            handle.write(f"{name}\t{cell.bel}\n")
+
+
 if "ctx" in globals():
     found, moved, stuck = repair(ctx, load_floorplan())
     print(f"region_repair: {found} copy cells outside their stripe, {moved} moved back")
+    if os.environ.get("BLM_PLACEMENT"):
+        write_placement(ctx, os.environ["BLM_PLACEMENT"])
+        print(f"region_repair: placement written to {os.environ['BLM_PLACEMENT']}")
     for line in stuck:
         print(f"region_repair: ERROR cannot move {line}")
     if stuck:
