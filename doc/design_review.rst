@@ -11,7 +11,9 @@ requirements and the plan and who worked concrete cases through it. Each
 finding below has its failing case. The findings were fixed in the plan before
 the design work, and each fix is checked by the test or run named in its row. A
 second review raised the cases S1 to S6, which are handled in the same way.
-The budget case S5 is still open, and the fix of S6 is not built. A name marked
+The budget case S5 is still open, and the fix of S6 is not built. The cases D1
+to D5 were found later by tests and place-and-route runs, not by a review, and
+are listed in the same way. A name marked
 "planned" is a test that does not exist yet. Tests are named as ``make test``
 reports them: ``unit/NAME`` for ``tests/unit/NAME/run`` and ``top/NAME`` for a
 scenario of the top-level testbench (``tests/top/run NAME``). A scenario
@@ -220,3 +222,49 @@ are named by their target.
      - ``top/protocol_reload``, which fails, ``make -C model model-bugs``
        (``regproto-boot-lost``, the Murphi variant with the boot count lost),
        planned ``top/boot`` (reload with a request from before it)
+   * - D1
+     - An apply with zero coefficients and a low threshold while full-scale
+       samples are in the filter: the threshold reached the compare three
+       samples before the new coefficients, so sums of old products met the
+       new threshold and the channel tripped.
+     - critical
+     - The applied settings are three banks written 0, 2 and 5 cycles after
+       the apply, so every sample meets one whole set (Channel Processor and
+       Sample Registers, section 7.6).
+     - ``unit/channel_applymix`` (every cycle offset across the pipeline)
+   * - D2
+     - An ADC domain reset while the frame marker was high cleared it, a
+       transition at an arbitrary time; the kept synchronizer saw it at the
+       wrong pointer, raised the phase alarm and started a new measurement,
+       so the fixed latency could move.
+     - major
+     - The marker flop has no reset (ADC Capture, section 6).
+     - ``unit/capture_align``, ``unit/capture_latency`` (reset just after a
+       rising marker), ``top/domain_resets``
+   * - D3
+     - A register request of 65 operations (536 bytes) was dropped by the
+       network unit's length limit and got no answer, where the protocol
+       answers status 3.
+     - minor
+     - A request longer than 528 bytes is cut to 17 bytes, which no count
+       matches, and answered with status 3 (Network Unit, section 2.2).
+     - ``unit/net_longrequest``, ``top/protocol``
+   * - D4
+     - nextpnr-ecp5 0.11 gives only global lines 0 to 7 to clocks that reach
+       block RAM and hands lines out in reverse order of buffer creation;
+       ``sample_clk``, ``eth_tx_clk`` and ``ctrl_clk`` were left on the
+       general routing.
+     - critical
+     - Buffer names order the clocks so that the eight block RAM clocks take
+       lines 0 to 7 (Clock Generation, section 5).
+     - ``scripts/check_globals.py`` in ``make pnr``, which fails on the log of
+       the first full run
+   * - D5
+     - With regions of two stripes, a copy cell left between its stripes
+       stalled the placer's refinement; nextpnr also leaves some copy cells
+       outside their region.
+     - major
+     - One rectangular stripe per copy and unit, and a pre-route step that
+       moves stray copy cells back (Floorplan, sections 1, 4 and 5).
+     - ``unit/regions_place`` (fails without the repair step),
+       ``check_regions.py`` in ``make pnr``
