@@ -437,43 +437,45 @@ output of the channel and changes once a microsecond.
 7.5 Setting banks
 -----------------
 
-The settings are held in five ``tmr_setting_bank`` instances, listed in the
-following table.
+The staging set and the permit masks are held in two ``tmr_setting_bank``
+instances. The applied settings are held in one bank per channel
+(``g_channel[c].bank``, module ``sample_regs_channel``), which is placed next
+to the channel that votes it. The banks are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 24 30
+   :widths: 22 10 10 10 24 24
 
    * - Bank
+     - Instances
      - Words
      - Width
      - Host write
      - Vote for scrub and readback
    * - ``stage_bank``
+     - 1
      - 9
      - 20
      - staging write
      - ``sample_regs``, 148 stored bits
-   * - ``baseline_bank``
+   * - ``g_channel[c].bank``
      - 16
-     - 20
-     - accepted ``APPLY``, hold level and shift
-     - ``settings_voted`` of the channel
-   * - ``coefficient_bank``
-     - 16
-     - 108
-     - accepted ``APPLY``, ``c0`` to ``c5``
-     - ``settings_voted`` of the channel
-   * - ``threshold_bank``
-     - 16
-     - 20
-     - accepted ``APPLY``, threshold
+     - 8
+     - 18 or 20
+     - accepted ``APPLY``, by field group
      - ``settings_voted`` of the channel
    * - ``mask_bank``
+     - 1
      - 2
      - 16
      - ``CHANNEL_ENABLE``, ``TRIP_MASK``
      - ``sample_regs``
+
+The applied settings were first held in three banks, one per field group,
+each holding that group for all 16 channels. Those banks were placed as one
+block of about 13,000 cells, and its read multiplexer, its word enables and
+the three copies of all 2,368 applied bits leaving it for the channels could
+not be routed. The settings are therefore split by channel.
 
 A bank holds its words in three copy modules (``copy_a``, ``copy_b``,
 ``copy_c``). Every flop of a copy takes D from the copy's write bus and has a
@@ -500,9 +502,39 @@ these cases:
 
 The multiplexer also serves readback. A read of a bank word registers its
 vote in the cycle after the request capture, and the response takes it in the
-next cycle, so the answer keeps its latency of three cycles. Without reads or
-writes a pass takes ``6 x words`` cycles. The scrub periods are listed in the
-following table, against the 100 us (8,000 cycles) required for every copy.
+next cycle, so the answer keeps its latency of three cycles.
+
+A channel bank holds the eight words of section 7.3 in the settings layout.
+The coefficient words share the enable term of the coefficient strobe, and
+the threshold word and the hold and shift word have their own, so each field
+group of an apply is written in its own cycle (section 7.6). The channel
+banks do not carry their own buses and sequencer, because a bus in every
+channel puts a multiplexer in front of every stored bit. One
+``tmr_setting_bank`` per channel was synthesized to check this, and its copies
+alone take 531 LUT4, or about 8,500 for the 16 channels. The parts that the
+channel banks share are the following:
+
+* one data bus per copy (148 bits), driven in ``sample_regs``, which carries
+  a field group of staging copy ``k`` in its write cycle and the scrub word
+  otherwise,
+* one triplicated sequencer (``applied_scrub``), which walks copy a, b and
+  c, and within a copy every channel and its eight words, with the rules and
+  timing above,
+* an OR of the 16 channels' 20-bit scrub registers, which drives the scrub
+  word onto the buses and the applied word into the response.
+
+Each channel bank has its own word multiplexer on its consumer's vote and its
+own scrub register behind it. The multiplexer output is zero unless its
+channel is selected, so the channels meet in the OR. A read of an applied
+word and the scrub take the same path, which selects by word inside every
+channel first and across the channels afterwards. For the drop rules, a host
+write is a field group write of the apply, and it reaches the same word only
+in the selected channel.
+
+Without reads or writes a pass of a ``tmr_setting_bank`` takes ``6 x words``
+cycles, and a pass of the applied settings takes ``6 x 16 x 8`` cycles. The
+scrub periods are listed in the following table, against the 100 us (8,000
+cycles) required for every copy.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +543,9 @@ following table, against the 100 us (8,000 cycles) required for every copy.
    * - Bank
      - Cycles a pass
      - Time at 80 MHz
-   * - each applied bank
-     - 96
-     - 1.2 us
+   * - applied settings, all channels
+     - 768
+     - 9.6 us
    * - ``stage_bank``
      - 54
      - 0.68 us
@@ -521,35 +553,37 @@ following table, against the 100 us (8,000 cycles) required for every copy.
      - 12
      - 0.15 us
 
-The cost per stored bit is listed in the following table for the 16-word,
-148-bit bank, synthesized alone with ``synth_ecp5 -nowidelut``.
+The cost of the applied settings of all 16 channels (2,368 bits, each held in
+three flops) is listed in the following table, from ``sample_regs``
+synthesized alone with ``synth_ecp5 -nowidelut``.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Part
-     - LUT4 per bit
-     - Flops per bit
-   * - Copies: bus multiplexer, clock enables, sequencer
-     - 0.29
-     - 3.03
-   * - Word multiplexer and its decoder, shared with readback
-     - 0.70
-     - 0.06
+     - LUT4
+     - Flops
+   * - Channel copies: clock enables
+     - 432
+     - 7,104
+   * - Channel word multiplexers
+     - 1,600
+     - 0
+   * - Channel scrub registers, selects, OR and data buses
+     - about 690
+     - 320
+   * - Sequencer and its select votes
+     - 292
+     - 96
    * - Vote, in the consumer
      - 0
      - 0
-   * - Total
-     - 0.99
-     - 3.09
 
-The applied settings take three such banks rather than one, so that each
-field group of an apply has its own write strobe. The two extra sequencers,
-decoders and sets of word enables cost about 550 LUT4. A bank whose consumer
-does not vote every bit needs one more LUT4 per bit for the vote.
-``tmr_setting`` needs about 6 LUT4 per bit in its three copies, because every
-copy flop takes a five-input function, and a readback multiplexer beside it.
+A bank whose consumer does not vote every bit needs one more LUT4 per bit for
+the vote. ``tmr_setting`` needs about 6 LUT4 per bit in its three copies,
+because every copy flop takes a five-input function, and a readback
+multiplexer beside it.
 
 7.6 Apply timing
 ----------------
@@ -567,19 +601,19 @@ the ``reg_valid`` cycle.
    :widths: 24 22 34 20
 
    * - Fields
-     - Bank
+     - Applied words
      - Used with
      - New from cycle
    * - hold level, shift
-     - ``baseline_bank``
+     - ``0x1C``
      - input register, in the baseline update
      - 3
    * - ``c0`` to ``c5``
-     - ``coefficient_bank``
+     - ``0x00`` to ``0x14``
      - pre-added pairs, at the multipliers
      - 5
    * - threshold
-     - ``threshold_bank``
+     - ``0x18``
      - full sum, at the compare
      - 8
 
@@ -593,12 +627,12 @@ gives the same outputs, bit for bit.
 
 The apply pipeline is held in ``sample_regs_copy``. Each of its five stages
 loads the vote of the stage before it in the three copies, so an upset lasts
-one cycle. Each copy strobes only its own copy of each bank, so an upset of a
-strobe writes one copy, which the channel's vote masks and the scrubber
-repairs. The channel number and the coefficients and threshold of the later
-groups are held in each copy from the cycle of the first group until the
-third group is written. In every other cycle they reload from the request
-and the staging set, so they need no scrubber. A staging write that follows
+one cycle. Each copy strobes only its own copy of every channel bank, so an
+upset of a strobe writes one copy, which the channel's vote masks and the
+scrubber repairs. The channel number and the coefficients and threshold of
+the later groups are held in each copy from the cycle of the first group
+until the third group is written. In every other cycle they reload from the
+request and the staging set, so they need no scrubber. A staging write that follows
 the answer of the ``APPLY`` at once therefore changes the staging set but not
 the set being applied.
 
@@ -670,12 +704,12 @@ three flops.
      - 132
      - \-
      - 1
-   * - Bank sequencers (three applied banks, staging, masks)
-     - 96
+   * - Bank sequencers (applied settings, staging, masks)
+     - 56
      - \-
      - 1
    * - Total
-     - 747
+     - 707
      - 2,548
      -
 
@@ -715,8 +749,8 @@ with a carry cell counted as two LUT4.
      - 6
      - 16
    * - ``sample_regs``
-     - 4,615
-     - 8,612
+     - 4,837
+     - 8,841
      - 0
      - 1
 
@@ -724,7 +758,9 @@ In a channel the three baseline copies take 62 LUT4 each and the two flag
 circuits 43 each. The largest parts of the channel level are the residue
 logic (about 300 LUT4), the five adders of the products (174), the setting
 voters (128), the increment shifter (about 100) and the five pre-adders (80).
-In ``sample_regs`` the three applied banks take about 2,800 LUT4, of which
-about 1,650 are their word multiplexers, which also serve readback. The
-``sample_regs`` figures come from synthesis alone after the apply pipeline
-was added, and the place and route figures of the run record predate it.
+In ``sample_regs`` the applied settings take about 2,800 LUT4, of which 1,600
+are the channels' word multiplexers, which also serve readback (section 7.5).
+The ``sample_regs`` figures come from synthesis alone with the applied
+settings split by channel, and the place and route figures of the run record
+predate them. Before the split, the same synthesis gave 4,793 LUT4 and 8,789
+flops.

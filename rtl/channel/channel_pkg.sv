@@ -79,6 +79,27 @@ package channel_pkg;
   localparam int LATER_FIELD_BITS      = COEF_FIELD_BITS + FIR_OUT_BITS;
 
   // --------------------------------------------------------------------------
+  // Applied words of one channel
+  // --------------------------------------------------------------------------
+  // Word w is register 0x1100 + 0x20 c + 4 w, in the settings layout: c0 to
+  // c5, threshold, then {hold, shift}.
+  localparam int APPLIED_WORDS = 8;
+  localparam int APPLIED_WIDTH = FIR_OUT_BITS;
+  localparam int CHANNEL_BITS  = $clog2(CHANNELS);
+
+  // scrub sequencer: {channel one-hot, word one-hot, channel, copy, write cycle, clean}
+  localparam int SCRUB_BITS    = CHANNELS + APPLIED_WORDS + CHANNEL_BITS + 4;
+
+  function automatic int applied_bits(input int word);
+    return (word < COEF_TAPS) ? COEF_BITS : (word == COEF_TAPS) ? FIR_OUT_BITS : BASELINE_FIELD_BITS;
+  endfunction
+
+  function automatic int applied_low(input int word);
+    return (word < COEF_TAPS) ? SETTINGS_BITS - COEF_BITS * (word + 1)
+         : (word == COEF_TAPS) ? BASELINE_FIELD_BITS : 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Mod-3 residue arithmetic on values 0 to 2
   // --------------------------------------------------------------------------
   function automatic logic [1:0] residue_add(input logic [1:0] a, input logic [1:0] b);

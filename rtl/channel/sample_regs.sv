@@ -121,6 +121,230 @@ module sample_regs_copy
 
 endmodule
 
+// One copy of the scrub sequencer of the applied settings. It walks copy a,
+// then b, then c, channel by channel and word by word, two cycles a word,
+// with the drop rules of tmr_setting_bank. Channel and word are kept
+// one-hot, so the enables in the channels start at a vote of flops.
+(* keep_hierarchy *)
+module sample_regs_scrub_copy
+  import blm_pkg::*;
+  import channel_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic [1:0]               copy,
+
+  // this copy's apply strobes: threshold, coefficients, baseline
+  input  logic [2:0]               group_write,
+  input  logic [CHANNEL_BITS-1:0]  write_channel,
+  input  logic                     read,
+
+  input  logic [SCRUB_BITS-1:0]    other_1,
+  input  logic [SCRUB_BITS-1:0]    other_2,
+  output logic [SCRUB_BITS-1:0]    state,
+
+  output logic                     scrub_write,
+  output logic [CHANNELS-1:0]      channel_select,
+  output logic [APPLIED_WORDS-1:0] word_select
+);
+
+  localparam logic [SCRUB_BITS-1:0] RESET_STATE = {CHANNELS'(1), APPLIED_WORDS'(1), (CHANNEL_BITS + 4)'(0)};
+
+  logic [SCRUB_BITS-1:0]    voted;
+  logic [CHANNELS-1:0]      channel_one_hot;
+  logic [APPLIED_WORDS-1:0] word_one_hot;
+  logic [CHANNEL_BITS-1:0]  channel;
+  logic [1:0]               target;
+  logic                     write_cycle;
+  logic                     clean;
+  logic                     write;
+  logic                     same_word;
+  logic                     last_word;
+  logic [CHANNELS-1:0]      next_channel_one_hot;
+  logic [APPLIED_WORDS-1:0] next_word_one_hot;
+  logic [CHANNEL_BITS-1:0]  next_channel;
+  logic [1:0]               next_target;
+
+  assign voted = (state & other_1) | (state & other_2) | (other_1 & other_2);
+  assign {channel_one_hot, word_one_hot, channel, target, write_cycle, clean} = voted;
+
+  assign write       = |group_write;
+  assign same_word   = write_channel == channel
+                    && ((group_write[2] && word_one_hot[COEF_TAPS])
+                        || (group_write[1] && |word_one_hot[COEF_TAPS-1:0])
+                        || (group_write[0] && word_one_hot[APPLIED_WORDS-1]));
+  assign scrub_write = write_cycle && clean && !write && target == copy;
+
+  assign last_word            = word_one_hot[APPLIED_WORDS-1];
+  assign next_word_one_hot    = {word_one_hot[APPLIED_WORDS-2:0], word_one_hot[APPLIED_WORDS-1]};
+  assign next_channel_one_hot = last_word ? {channel_one_hot[CHANNELS-2:0], channel_one_hot[CHANNELS-1]}
+                                          : channel_one_hot;
+  assign next_channel         = last_word ? channel + 1'b1 : channel;
+  assign next_target          = !(last_word && channel == CHANNEL_BITS'(CHANNELS - 1)) ? target
+                              : (target == 2'd2) ? 2'd0 : target + 2'd1;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      state <= RESET_STATE;
+    else if (!write_cycle)
+      state <= {channel_one_hot, word_one_hot, channel, target, 1'b1, !read && !same_word};
+    else if (clean && !write)
+      state <= {next_channel_one_hot, next_word_one_hot, next_channel, next_target, 2'b00};
+    else
+      state <= {channel_one_hot, word_one_hot, channel, target, 2'b00};
+
+  assign channel_select = channel_one_hot;
+  assign word_select    = word_one_hot;
+
+endmodule
+
+// The triplicated scrub sequencer, with the votes that select the word and
+// the channel for the multiplexers. A register read takes the select.
+module sample_regs_scrub
+  import blm_pkg::*;
+  import channel_pkg::*;
+(
+  input  logic                     clk,
+  input  logic [2:0]               reset,
+
+  input  logic [2:0]               group_write [3],
+  input  logic [CHANNEL_BITS-1:0]  write_channel,
+
+  input  logic                     read,
+  input  logic [2:0]               read_word,
+  input  logic [CHANNEL_BITS-1:0]  read_channel,
+
+  output logic [2:0]               scrub_write,
+  output logic [CHANNELS-1:0]      scrub_channel [3],
+  output logic [APPLIED_WORDS-1:0] scrub_word [3],
+  output logic [CHANNELS-1:0]      channel_select,
+  output logic [APPLIED_WORDS-1:0] word_select
+);
+
+  logic [SCRUB_BITS-1:0] state [3];
+
+  sample_regs_scrub_copy copy_a (
+    .clk, .reset(reset[0]), .copy(2'd0), .group_write(group_write[0]), .write_channel, .read,
+    .other_1(state[1]), .other_2(state[2]), .state(state[0]),
+    .scrub_write(scrub_write[0]), .channel_select(scrub_channel[0]), .word_select(scrub_word[0]));
+  sample_regs_scrub_copy copy_b (
+    .clk, .reset(reset[1]), .copy(2'd1), .group_write(group_write[1]), .write_channel, .read,
+    .other_1(state[0]), .other_2(state[2]), .state(state[1]),
+    .scrub_write(scrub_write[1]), .channel_select(scrub_channel[1]), .word_select(scrub_word[1]));
+  sample_regs_scrub_copy copy_c (
+    .clk, .reset(reset[2]), .copy(2'd2), .group_write(group_write[2]), .write_channel, .read,
+    .other_1(state[0]), .other_2(state[1]), .state(state[2]),
+    .scrub_write(scrub_write[2]), .channel_select(scrub_channel[2]), .word_select(scrub_word[2]));
+
+  tmr_setting_bank_decode #(.WORDS(APPLIED_WORDS)) word_decode (
+    .read, .read_word, .scrub_a(scrub_word[0]), .scrub_b(scrub_word[1]), .scrub_c(scrub_word[2]),
+    .one_hot(word_select));
+  tmr_setting_bank_decode #(.WORDS(CHANNELS)) channel_decode (
+    .read, .read_word(read_channel), .scrub_a(scrub_channel[0]), .scrub_b(scrub_channel[1]),
+    .scrub_c(scrub_channel[2]), .one_hot(channel_select));
+
+endmodule
+
+// One copy of the applied settings of one channel. Every flop loads from the
+// copy's data bus with a clock enable per word, as in tmr_setting_bank.
+(* keep_hierarchy *)
+module sample_regs_channel_copy
+  import blm_pkg::*;
+  import channel_pkg::*;
+(
+  input  logic                     clk,
+  input  logic [SETTINGS_BITS-1:0] data,
+  input  logic [2:0]               group_write,
+  input  logic                     apply_hit,
+  input  logic                     scrub_write,
+  input  logic                     scrub_channel,
+  input  logic [APPLIED_WORDS-1:0] scrub_word,
+  output logic [SETTINGS_BITS-1:0] q
+);
+
+  logic [SETTINGS_BITS-1:0] value = SETTINGS_RESET;
+  logic [APPLIED_WORDS-1:0] load;
+  logic                     scrub;
+
+  assign scrub = scrub_write && scrub_channel;
+
+  // group 0 baseline, 1 coefficients, 2 threshold
+  for (genvar w = 0; w < APPLIED_WORDS; w++) begin : g_word
+    localparam int GROUP = (w < COEF_TAPS) ? 1 : (w == COEF_TAPS) ? 2 : 0;
+    localparam int LOW   = applied_low(w);
+    localparam int BITS  = applied_bits(w);
+
+    assign load[w] = (group_write[GROUP] && apply_hit) || (scrub && scrub_word[w]);
+
+    always_ff @(posedge clk)
+      if (load[w]) value[LOW +: BITS] <= data[LOW +: BITS];
+  end
+
+  assign q = value;
+
+endmodule
+
+// The applied settings of one channel: its three copies and the word
+// multiplexer on its consumer's vote. The multiplexer output is zero unless
+// the channel is selected, so the channels meet in an OR.
+module sample_regs_channel
+  import blm_pkg::*;
+  import channel_pkg::*;
+(
+  input  logic                     clk,
+
+  input  logic [SETTINGS_BITS-1:0] data [3],
+  input  logic [2:0]               group_write [3],
+  input  logic                     apply_hit,
+  input  logic [2:0]               scrub_write,
+  input  logic [2:0]               scrub_channel,
+  input  logic [APPLIED_WORDS-1:0] scrub_word [3],
+
+  input  logic                     channel_select,
+  input  logic [APPLIED_WORDS-1:0] word_select,
+  input  channel_settings_t        voted,
+
+  output channel_settings_t [2:0]  settings,
+  output logic [APPLIED_WIDTH-1:0] selected
+);
+
+  logic [SETTINGS_BITS-1:0] q [3];
+
+  sample_regs_channel_copy copy_a (
+    .clk, .data(data[0]), .group_write(group_write[0]), .apply_hit, .scrub_write(scrub_write[0]),
+    .scrub_channel(scrub_channel[0]), .scrub_word(scrub_word[0]), .q(q[0]));
+  sample_regs_channel_copy copy_b (
+    .clk, .data(data[1]), .group_write(group_write[1]), .apply_hit, .scrub_write(scrub_write[1]),
+    .scrub_channel(scrub_channel[1]), .scrub_word(scrub_word[1]), .q(q[1]));
+  sample_regs_channel_copy copy_c (
+    .clk, .data(data[2]), .group_write(group_write[2]), .apply_hit, .scrub_write(scrub_write[2]),
+    .scrub_channel(scrub_channel[2]), .scrub_word(scrub_word[2]), .q(q[2]));
+
+  assign settings = {q[2], q[1], q[0]};
+
+  // word multiplexer
+  logic [APPLIED_WIDTH-1:0] voted_words [APPLIED_WORDS];
+  logic [APPLIED_WORDS-1:0] one_hot;
+  logic [APPLIED_WIDTH-1:0] choice;
+
+  for (genvar w = 0; w < APPLIED_WORDS; w++) begin : g_word
+    assign voted_words[w] = APPLIED_WIDTH'(voted[applied_low(w) +: applied_bits(w)]);
+  end
+
+  assign one_hot = word_select & {APPLIED_WORDS{channel_select}};
+
+  tmr_setting_bank_mux #(.WORDS(APPLIED_WORDS), .WIDTH(APPLIED_WIDTH)) mux (
+    .voted(voted_words), .one_hot, .choice);
+
+  logic [APPLIED_WIDTH-1:0] selected_word = '0;
+
+  always_ff @(posedge clk)
+    selected_word <= choice;
+
+  assign selected = selected_word;
+
+endmodule
+
 module sample_regs
   import blm_pkg::*;
   import channel_pkg::*;
@@ -343,26 +567,24 @@ module sample_regs
   // ==========================================================================
   // Applied settings
   // ==========================================================================
-  // Copy k of the staging set goes to copy k of the channel. The settings
-  // word {coefficients, threshold, hold, shift} is split over three banks,
-  // one for each field group of the apply pipeline.
+  // Copy k of the staging set goes to copy k of the channel, in three field
+  // groups: the baseline fields in the cycle after the accept, the
+  // coefficients COEF_APPLY_DELAY and the threshold THRESHOLD_APPLY_DELAY
+  // cycles later, from the fields held in that first cycle.
   localparam int LATER_LOW = BASELINE_FIELD_BITS;
-  localparam int COEF_LOW  = BASELINE_FIELD_BITS + FIR_OUT_BITS;
 
-  logic [SETTINGS_BITS-1:0]                staged_set [3];
-  logic [BASELINE_FIELD_BITS-1:0]          staged_baseline [3];
-  logic [COEF_FIELD_BITS-1:0]              held_coefficients [3];
-  logic [FIR_OUT_BITS-1:0]                 held_threshold [3];
-  logic [CHANNELS*BASELINE_FIELD_BITS-1:0] applied_baseline [3];
-  logic [CHANNELS*COEF_FIELD_BITS-1:0]     applied_coefficients [3];
-  logic [CHANNELS*FIR_OUT_BITS-1:0]        applied_threshold [3];
-  logic [BASELINE_FIELD_BITS-1:0]          baseline_voted [CHANNELS];
-  logic [COEF_FIELD_BITS-1:0]              coefficients_voted [CHANNELS];
-  logic [FIR_OUT_BITS-1:0]                 threshold_voted [CHANNELS];
-  logic [BASELINE_FIELD_BITS-1:0]          baseline_read_data;
-  logic [COEF_FIELD_BITS-1:0]              coefficients_read_data;
-  logic [FIR_OUT_BITS-1:0]                 threshold_read_data;
-  logic [SETTINGS_BITS-1:0]                applied_read_data;
+  logic [SETTINGS_BITS-1:0] staged_set [3];
+  logic [SETTINGS_BITS-1:0] apply_data [3];
+  logic [SETTINGS_BITS-1:0] applied_bus [3];
+  logic [2:0]               group_write [3];
+  logic [CHANNELS-1:0]      apply_hit;
+  logic [2:0]               scrub_write;
+  logic [CHANNELS-1:0]      scrub_channel [3];
+  logic [APPLIED_WORDS-1:0] scrub_word [3];
+  logic [CHANNELS-1:0]      channel_select;
+  logic [APPLIED_WORDS-1:0] word_select;
+  logic [APPLIED_WIDTH-1:0] selected [CHANNELS];
+  logic [APPLIED_WIDTH-1:0] applied_word;
 
   for (genvar k = 0; k < 3; k++) begin : g_staged_set
     assign staged_set[k] = {staged[k][0*STAGE_WIDTH +: COEF_BITS], staged[k][1*STAGE_WIDTH +: COEF_BITS],
@@ -371,51 +593,51 @@ module sample_regs
                             staged[k][6*STAGE_WIDTH +: FIR_OUT_BITS], staged[k][7*STAGE_WIDTH +: HOLD_BITS],
                             staged[k][8*STAGE_WIDTH +: SHIFT_BITS]};
 
-    assign staged_baseline[k]   = staged_set[k][LATER_LOW-1:0];
-    assign staged_later[k]      = staged_set[k][SETTINGS_BITS-1:LATER_LOW];
-    assign held_coefficients[k] = held_later[k][LATER_FIELD_BITS-1 -: COEF_FIELD_BITS];
-    assign held_threshold[k]    = held_later[k][FIR_OUT_BITS-1:0];
-  end
+    assign staged_later[k] = staged_set[k][SETTINGS_BITS-1:LATER_LOW];
+    assign apply_data[k]   = {held_later[k], staged_set[k][LATER_LOW-1:0]};
+    assign group_write[k]  = {threshold_write[k], coefficient_write[k], apply_write[k]};
 
-  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
-    assign baseline_voted[ch]     = settings_voted[ch][LATER_LOW-1:0];
-    assign threshold_voted[ch]    = settings_voted[ch][COEF_LOW-1:LATER_LOW];
-    assign coefficients_voted[ch] = settings_voted[ch][SETTINGS_BITS-1:COEF_LOW];
-    for (genvar k = 0; k < 3; k++) begin : g_copy
-      assign settings[ch][k] = {applied_coefficients[k][ch*COEF_FIELD_BITS +: COEF_FIELD_BITS],
-                                applied_threshold[k][ch*FIR_OUT_BITS +: FIR_OUT_BITS],
-                                applied_baseline[k][ch*BASELINE_FIELD_BITS +: BASELINE_FIELD_BITS]};
+    // One data bus per copy serves every channel, so the choice between the
+    // applied fields and the scrub word is made once and not at every stored
+    // bit. It carries a field group in its apply cycle, the scrub word
+    // otherwise.
+    for (genvar w = 0; w < APPLIED_WORDS; w++) begin : g_word
+      localparam int GROUP = (w < COEF_TAPS) ? 1 : (w == COEF_TAPS) ? 2 : 0;
+      assign applied_bus[k][applied_low(w) +: applied_bits(w)] =
+        group_write[k][GROUP] ? apply_data[k][applied_low(w) +: applied_bits(w)]
+                              : applied_word[applied_bits(w)-1:0];
     end
   end
 
-  // The baseline fields are written in the cycle after the accept, the
-  // coefficients COEF_APPLY_DELAY and the threshold THRESHOLD_APPLY_DELAY
-  // cycles later, from the fields held in that first cycle.
-  tmr_setting_bank #(
-    .WORDS(CHANNELS), .WIDTH(BASELINE_FIELD_BITS),
-    .RESET_VALUE({CHANNELS{SETTINGS_RESET[LATER_LOW-1:0]}})
-  ) baseline_bank (
-    .clk, .reset, .write(apply_write), .write_word(apply_channel), .write_data(staged_baseline),
-    .voted(baseline_voted), .read(applied_read), .read_word(read_channel), .read_data(baseline_read_data),
-    .q(applied_baseline));
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_apply_hit
+    assign apply_hit[ch] = apply_channel == CHANNEL_BITS'(ch);
+  end
 
-  tmr_setting_bank #(
-    .WORDS(CHANNELS), .WIDTH(COEF_FIELD_BITS),
-    .RESET_VALUE({CHANNELS{SETTINGS_RESET[SETTINGS_BITS-1:COEF_LOW]}})
-  ) coefficient_bank (
-    .clk, .reset, .write(coefficient_write), .write_word(apply_channel), .write_data(held_coefficients),
-    .voted(coefficients_voted), .read(applied_read), .read_word(read_channel),
-    .read_data(coefficients_read_data), .q(applied_coefficients));
+  sample_regs_scrub applied_scrub (
+    .clk, .reset, .group_write, .write_channel(apply_channel), .read(applied_read),
+    .read_word(request_index[2:0]), .read_channel(request_index[6:3]), .scrub_write, .scrub_channel,
+    .scrub_word, .channel_select, .word_select);
 
-  tmr_setting_bank #(
-    .WORDS(CHANNELS), .WIDTH(FIR_OUT_BITS),
-    .RESET_VALUE({CHANNELS{SETTINGS_RESET[COEF_LOW-1:LATER_LOW]}})
-  ) threshold_bank (
-    .clk, .reset, .write(threshold_write), .write_word(apply_channel), .write_data(held_threshold),
-    .voted(threshold_voted), .read(applied_read), .read_word(read_channel), .read_data(threshold_read_data),
-    .q(applied_threshold));
+  // one bank per channel, placed with its channel
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
+    logic [2:0] scrub_here;
 
-  assign applied_read_data = {coefficients_read_data, threshold_read_data, baseline_read_data};
+    for (genvar k = 0; k < 3; k++) begin : g_copy
+      assign scrub_here[k] = scrub_channel[k][ch];
+    end
+
+    sample_regs_channel bank (
+      .clk, .data(applied_bus), .group_write, .apply_hit(apply_hit[ch]), .scrub_write,
+      .scrub_channel(scrub_here), .scrub_word, .channel_select(channel_select[ch]), .word_select,
+      .voted(settings_voted[ch]), .settings(settings[ch]), .selected(selected[ch]));
+  end
+
+  // The register read and the scrub word meet here, one word of one channel.
+  always_comb begin
+    applied_word = '0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      applied_word |= selected[ch];
+  end
 
   // ==========================================================================
   // Permit masks
@@ -473,8 +695,8 @@ module sample_regs
   // Response
   // ==========================================================================
   // First cycle: control registers, and the staging word, the mask or the
-  // applied set of the selected channel through the bank multiplexers.
-  // Second cycle: the word within the channel.
+  // applied word through the bank multiplexers. Second cycle: the OR of the
+  // channels' applied words.
   logic [31:0]          control_data;
   logic [7:0]           control_status;
   logic                 request_write;
@@ -492,8 +714,6 @@ module sample_regs
   logic [7:0]           answer_status;
   logic [DECIM_BITS+1:0] answer_sum;
   logic [31:0]          answer_data;
-  channel_settings_t    answer_fields;
-  logic [31:0]          field [8];
 
   assign request_write   = request.write;
   assign request_address = request.address;
@@ -546,16 +766,9 @@ module sample_regs
     end
 
   // word 7 packs the hold level and the shift
-  assign answer_fields = applied_read_data;
-  assign field[0]      = 32'(unsigned'(answer_fields.c0));
-  assign field[1]      = 32'(unsigned'(answer_fields.c1));
-  assign field[2]      = 32'(unsigned'(answer_fields.c2));
-  assign field[3]      = 32'(unsigned'(answer_fields.c3));
-  assign field[4]      = 32'(unsigned'(answer_fields.c4));
-  assign field[5]      = 32'(unsigned'(answer_fields.c5));
-  assign field[6]      = 32'(unsigned'(answer_fields.threshold));
-  assign field[7]      = {12'h0, answer_fields.shift, unsigned'(answer_fields.hold)};
-  assign answer_data   = field[answer_word];
+  assign answer_data = (answer_word == 3'd7)
+                     ? {12'h0, applied_word[SHIFT_BITS-1:0], applied_word[BASELINE_FIELD_BITS-1:SHIFT_BITS]}
+                     : 32'(applied_word);
 
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0]) begin

@@ -131,6 +131,17 @@ module tb;
             words[5][17:0], words[6][19:0], words[7][15:0], words[8][3:0]};
   endfunction
 
+  task automatic expect_copies(input string what, input int channel, input logic [SETTINGS_BITS-1:0] want);
+    logic [CHANNELS*3*SETTINGS_BITS-1:0] flat;
+    flat = settings;
+    for (int k = 0; k < 3; k++)
+      if (flat[(3 * channel + k) * SETTINGS_BITS +: SETTINGS_BITS] != want) begin
+        $display("%s: channel %0d copy %0d is %h, expected %h", what, channel, k,
+                 flat[(3 * channel + k) * SETTINGS_BITS +: SETTINGS_BITS], want);
+        errors++;
+      end
+  endtask
+
   task automatic expect_channel(input string what, input int channel, input logic [SETTINGS_BITS-1:0] want);
     logic [SETTINGS_BITS-1:0] value;
     logic [31:0]              word;
@@ -158,55 +169,45 @@ module tb;
   // Bank upsets
   // ==========================================================================
   // The copies keep the forced values after the release, as after a hit.
-  // Icarus forces only from plain variables, hence one per copy. The applied
-  // settings are the coefficient, threshold and baseline banks side by side.
-  localparam int COEF_LOW = BASELINE_FIELD_BITS + FIR_OUT_BITS;
+  // Icarus forces only from plain variables, hence one per copy. Every
+  // channel holds its applied settings in a bank of its own, upset from its
+  // own block below.
+  localparam int COEF_LOW   = BASELINE_FIELD_BITS + FIR_OUT_BITS;
+  localparam int SCRUB_PASS = 3 * CHANNELS * APPLIED_WORDS * 2;
 
-  logic [CHANNELS*SETTINGS_BITS-1:0]       applied_a, applied_b, applied_c;
-  logic [CHANNELS*COEF_FIELD_BITS-1:0]     coefficients_a, coefficients_b, coefficients_c;
-  logic [CHANNELS*FIR_OUT_BITS-1:0]        threshold_a, threshold_b, threshold_c;
-  logic [CHANNELS*BASELINE_FIELD_BITS-1:0] baseline_a, baseline_b, baseline_c;
-  logic [STAGE_WORDS*20-1:0]               stage_a, stage_b, stage_c;
-  logic [2*CHANNELS-1:0]                   mask_a, mask_c;
+  logic [STAGE_WORDS*20-1:0] stage_a, stage_b, stage_c;
+  logic [2*CHANNELS-1:0]     mask_a, mask_c;
+  event                      upset_applied;
 
-  function automatic logic [CHANNELS*SETTINGS_BITS-1:0] join_banks(
-      input logic [CHANNELS*COEF_FIELD_BITS-1:0] coefficients, input logic [CHANNELS*FIR_OUT_BITS-1:0] threshold,
-      input logic [CHANNELS*BASELINE_FIELD_BITS-1:0] baseline);
-    logic [CHANNELS*SETTINGS_BITS-1:0] joined;
-    for (int ch = 0; ch < CHANNELS; ch++)
-      joined[ch*SETTINGS_BITS +: SETTINGS_BITS] = {coefficients[ch*COEF_FIELD_BITS +: COEF_FIELD_BITS],
-                                                   threshold[ch*FIR_OUT_BITS +: FIR_OUT_BITS],
-                                                   baseline[ch*BASELINE_FIELD_BITS +: BASELINE_FIELD_BITS]};
-    return joined;
-  endfunction
+  // channel c has copy c mod 3 inverted
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_upset
+    logic [SETTINGS_BITS-1:0] copy_a, copy_b, copy_c;
 
-  task automatic split_banks(input logic [CHANNELS*SETTINGS_BITS-1:0] joined,
-                             output logic [CHANNELS*COEF_FIELD_BITS-1:0] coefficients,
-                             output logic [CHANNELS*FIR_OUT_BITS-1:0] threshold,
-                             output logic [CHANNELS*BASELINE_FIELD_BITS-1:0] baseline);
-    for (int ch = 0; ch < CHANNELS; ch++)
-      {coefficients[ch*COEF_FIELD_BITS +: COEF_FIELD_BITS], threshold[ch*FIR_OUT_BITS +: FIR_OUT_BITS],
-       baseline[ch*BASELINE_FIELD_BITS +: BASELINE_FIELD_BITS]} = joined[ch*SETTINGS_BITS +: SETTINGS_BITS];
-  endtask
+    always @(upset_applied) begin
+      copy_a = dut.g_channel[ch].bank.copy_a.value;
+      copy_b = dut.g_channel[ch].bank.copy_b.value;
+      copy_c = dut.g_channel[ch].bank.copy_c.value;
+      case (ch % 3)
+        0:       copy_a = ~copy_a;
+        1:       copy_b = ~copy_b;
+        default: copy_c = ~copy_c;
+      endcase
+      force dut.g_channel[ch].bank.copy_a.value = copy_a;
+      force dut.g_channel[ch].bank.copy_b.value = copy_b;
+      force dut.g_channel[ch].bank.copy_c.value = copy_c;
+      #1;
+      release dut.g_channel[ch].bank.copy_a.value;
+      release dut.g_channel[ch].bank.copy_b.value;
+      release dut.g_channel[ch].bank.copy_c.value;
+    end
+  end
 
   task automatic upset_banks();
-    applied_a = join_banks(dut.coefficient_bank.copy_a.value, dut.threshold_bank.copy_a.value,
-                           dut.baseline_bank.copy_a.value);
-    applied_b = join_banks(dut.coefficient_bank.copy_b.value, dut.threshold_bank.copy_b.value,
-                           dut.baseline_bank.copy_b.value);
-    applied_c = join_banks(dut.coefficient_bank.copy_c.value, dut.threshold_bank.copy_c.value,
-                           dut.baseline_bank.copy_c.value);
     stage_a   = dut.stage_bank.copy_a.value;
     stage_b   = dut.stage_bank.copy_b.value;
     stage_c   = dut.stage_bank.copy_c.value;
     mask_a    = dut.mask_bank.copy_a.value;
     mask_c    = dut.mask_bank.copy_c.value;
-    for (int ch = 0; ch < CHANNELS; ch++)
-      case (ch % 3)
-        0:       applied_a[ch*SETTINGS_BITS +: SETTINGS_BITS] = ~applied_a[ch*SETTINGS_BITS +: SETTINGS_BITS];
-        1:       applied_b[ch*SETTINGS_BITS +: SETTINGS_BITS] = ~applied_b[ch*SETTINGS_BITS +: SETTINGS_BITS];
-        default: applied_c[ch*SETTINGS_BITS +: SETTINGS_BITS] = ~applied_c[ch*SETTINGS_BITS +: SETTINGS_BITS];
-      endcase
     for (int w = 0; w < STAGE_WORDS; w++)
       case (w % 3)
         0:       stage_b[w*20 +: 20] = ~stage_b[w*20 +: 20] & 20'(field_mask(w));
@@ -215,34 +216,14 @@ module tb;
       endcase
     mask_a[CHANNELS-1:0]          = 16'h1234;
     mask_c[2*CHANNELS-1:CHANNELS] = 16'hFFFF;
-    split_banks(applied_a, coefficients_a, threshold_a, baseline_a);
-    split_banks(applied_b, coefficients_b, threshold_b, baseline_b);
-    split_banks(applied_c, coefficients_c, threshold_c, baseline_c);
     @(negedge clk);
-    force dut.coefficient_bank.copy_a.value = coefficients_a;
-    force dut.coefficient_bank.copy_b.value = coefficients_b;
-    force dut.coefficient_bank.copy_c.value = coefficients_c;
-    force dut.threshold_bank.copy_a.value   = threshold_a;
-    force dut.threshold_bank.copy_b.value   = threshold_b;
-    force dut.threshold_bank.copy_c.value   = threshold_c;
-    force dut.baseline_bank.copy_a.value    = baseline_a;
-    force dut.baseline_bank.copy_b.value    = baseline_b;
-    force dut.baseline_bank.copy_c.value    = baseline_c;
+    -> upset_applied;
     force dut.stage_bank.copy_a.value   = stage_a;
     force dut.stage_bank.copy_b.value   = stage_b;
     force dut.stage_bank.copy_c.value   = stage_c;
     force dut.mask_bank.copy_a.value    = mask_a;
     force dut.mask_bank.copy_c.value    = mask_c;
     #1;
-    release dut.coefficient_bank.copy_a.value;
-    release dut.coefficient_bank.copy_b.value;
-    release dut.coefficient_bank.copy_c.value;
-    release dut.threshold_bank.copy_a.value;
-    release dut.threshold_bank.copy_b.value;
-    release dut.threshold_bank.copy_c.value;
-    release dut.baseline_bank.copy_a.value;
-    release dut.baseline_bank.copy_b.value;
-    release dut.baseline_bank.copy_c.value;
     release dut.stage_bank.copy_a.value;
     release dut.stage_bank.copy_b.value;
     release dut.stage_bank.copy_c.value;
@@ -338,20 +319,20 @@ module tb;
 
     // an upset in copy a is outvoted in the readback and scrubbed away
     @(negedge clk);
-    force dut.coefficient_bank.copy_a.value[9*COEF_FIELD_BITS +: COEF_FIELD_BITS] = second_set[147:COEF_LOW] ^ 108'h1;
+    force dut.g_channel[9].bank.copy_a.value[147:COEF_LOW] = second_set[147:COEF_LOW] ^ 108'h1;
     @(negedge clk);
-    release dut.coefficient_bank.copy_a.value[9*COEF_FIELD_BITS +: COEF_FIELD_BITS];
+    release dut.g_channel[9].bank.copy_a.value[147:COEF_LOW];
     if (settings[9][0] == second_set) begin
       $display("copy a upset: not applied");
       errors++;
     end
     read("copy a upset", 16'h1100 + 16'(32 * 9 + 4 * 5), 32'(second_set[57:40]));
-    repeat (200) @(negedge clk);
+    repeat (SCRUB_PASS + 32) @(negedge clk);
     expect_channel("copy a scrubbed", 9, second_set);
 
     // one copy of every word of every bank upset, all outvoted and scrubbed
     upset_banks();
-    if (dut.coefficient_bank.copy_b.value[4*COEF_FIELD_BITS +: COEF_FIELD_BITS] == SETTINGS_RESET[147:COEF_LOW]
+    if (dut.g_channel[4].bank.copy_b.value[147:COEF_LOW] == SETTINGS_RESET[147:COEF_LOW]
         || dut.stage_bank.copy_c.value[7*20 +: 20] == 20'(words[7]) || channel_enable[0] != 16'h1234) begin
       $display("bank upsets not applied");
       errors++;
@@ -359,7 +340,7 @@ module tb;
     read("channel 4 over upsets", 16'h1100 + 16'(32 * 4 + 4 * 6), 32'h7FFFF);
     read("staging word over upsets", 16'h1000 + 16'(4 * 7), words[7]);
     read("enable over upsets", 16'h1040, 32'hFFFF);
-    repeat (200) @(negedge clk);
+    repeat (SCRUB_PASS + 32) @(negedge clk);
     check_banks(first_set, second_set);
 
     // decimated sums
@@ -383,6 +364,24 @@ module tb;
     read("staging kept", 16'h1014, words[5]);
     expect_channel("applied kept", 9, second_set);
     write("apply after reset", 3'd0, APPLY, 32'd9, OP_REFUSED);
+
+    // APPLY against the scrubber: the three field groups land in every
+    // select and write cycle of every word of channels 4 to 6, in every copy
+    for (int offset = 0; offset < 144; offset++) begin
+      new_words(100 + offset);
+      stage(3'd1, 0, 8);
+      while (dut.applied_scrub.copy_a.state[7:0] != {4'd3, 2'(offset % 3), 2'b00}
+             || !dut.applied_scrub.copy_a.state[8])
+        @(negedge clk);
+      repeat (offset / 3) @(negedge clk);
+      immediate = 1'b1;
+      write("apply against the scrub", 3'd1, APPLY, 32'd5, OP_OK);
+      repeat (16) @(negedge clk);
+      expect_channel("apply against the scrub", 5, packed_words());
+      expect_copies("scrub beside an apply", 3, first_set);
+      expect_copies("scrub beside an apply", 4, SETTINGS_RESET);
+      expect_copies("scrub beside an apply", 6, SETTINGS_RESET);
+    end
 
     if (errors != 0) $fatal(1, "%0d errors", errors);
     $display("staging set as specified");
