@@ -74,8 +74,9 @@ are listed in the following table, in tile rows (Y) of the LFE5U-85F.
      - \-
 
 The units are given to the bands in the following table. The lower band is
-next to the ADC banks, and the split puts about 7,000 copy cells into each
-stripe.
+next to the ADC banks and holds the channel processors with their applied
+settings, whose per-channel banks in ``sample_regs`` feed only their own
+channel.
 
 .. list-table::
    :header-rows: 1
@@ -84,10 +85,10 @@ stripe.
    * - Band
      - Units
    * - upper
-     - ``net``, ``control_top``, ``event_builder``, ``sample_regs``
+     - ``net``, ``control_top``, ``event_builder``
    * - lower
-     - both ``adc_capture``, the 16 ``channel_proc``, ``capture_buffers``,
-       ``permit``, ``timing_trigger``
+     - both ``adc_capture``, the 16 ``channel_proc``, ``sample_regs``,
+       ``capture_buffers``, ``permit``, ``timing_trigger``
 
 Each channel's six MULT18X18D are held to a window of eight neighbouring
 sites in one DSP row, channel k in row 10, 34 or 58 for k mod 3 equal to 0, 1

@@ -32,9 +32,9 @@ REPORTED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT1
 # single rectangle.
 BAND_ROWS = {"upper": (2, 48), "lower": (50, 93)}
 UNIT_BANDS = {
-    "network": "upper", "control": "upper", "builder": "upper", "registers": "upper",
+    "network": "upper", "control": "upper", "builder": "upper",
     "capture_a": "lower", "capture_b": "lower", "buffers": "lower", "beam_permit": "lower",
-    "timing_unit": "lower", "g_channel": "lower",
+    "timing_unit": "lower", "g_channel": "lower", "registers": "lower",
 }
 DEFAULT_BAND = "upper"
 
