@@ -551,9 +551,10 @@ threshold ``0x7FFFF``, hold level ``0x7FFF`` and shift 8.
 --------------------
 
 Channel ``c`` occupies the eight read-only words from ``0x1100 + 0x20 c``,
-listed in the following table. A read returns the channel's own vote of its
-three settings copies (``settings_voted``), so an upset in one copy is never
-seen. Fields are returned as stored, without sign extension.
+listed in the following table. A read returns the vote of the three settings
+copies in the channel's bank, which is the set the channel uses, so an upset
+in one copy is never seen. Fields are returned as stored, without sign
+extension.
 
 .. list-table::
    :header-rows: 1
@@ -607,10 +608,6 @@ synchronizer, asserted asynchronously and released on the domain clock.
      - ``sample_clk``
      - the sum of 80 baseline-subtracted samples, once every 80 cycles on
        ``timing_trigger.decim_strobe``
-   * - ``channel_proc.settings_voted[148]``
-     - ``sample_clk``
-     - the channel's vote of its three settings copies, for readback and for
-       the scrub of the applied settings bank
    * - ``timing_trigger.trigger[3]``
      - ``sample_clk``
      - one-cycle trigger strobe, one per copy. The sample at the capture
@@ -622,9 +619,10 @@ synchronizer, asserted asynchronously and released on the domain clock.
    * - ``timing_trigger.timestamp``
      - ``sample_clk``
      - ``{seconds[31:0], sample count[31:0]}``, voted
-   * - ``channel_settings_t settings[3]``
+   * - ``sample_regs.settings[16]``
      - ``sample_clk``
-     - applied settings of one channel, one per copy; the consumer votes
+     - ``channel_settings_t``, the applied settings of each channel, voted in
+       the channel's bank next to the channel
    * - ``net.rx_packet_*``, ``rx_source``, ``tx_packet_*``, ``tx_dest``
      - ``ctrl_clk``
      - request bytes to the protocol engine of ``control_top`` and response

@@ -42,10 +42,10 @@ subtracts the baseline, shapes with the 11-tap FIR on six MULT18X18D, compares
 with the threshold and decimates by 80, as defined in Channel Processing
 Arithmetic. It checks the sample residue through the subtraction and the filter
 and gives two equal over-threshold flags. The staging set, the applied settings
-and the permit masks are held in the setting banks of ``sample_regs``. Each
-channel votes its own settings next to their use and returns that vote on
-``settings_voted``. Both are described in Channel Processor and Sample
-Registers.
+and the permit masks are held in the setting banks of ``sample_regs``. The
+applied settings of each channel are voted once in that channel's own bank,
+which is placed next to the channel and sends it one voted set. Both are
+described in Channel Processor and Sample Registers.
 
 The permit (``permit``, on ``sample_clk`` and ``ctrl_clk``) latches the trips of
 unmasked channels and drops the permit on a trip, on a blind enabled channel, in
@@ -1114,9 +1114,11 @@ Processor and Sample Registers, section 7.5).
    * - Setting bank (``tmr_setting_bank``)
      - each copy is a clock-enable register per word, loaded from the copy's
        own write bus. The bus carries the host or apply data in a write cycle
-       and the scrub register otherwise. The consumer votes next to its use
+       and the scrub register otherwise. The vote is made next to the
+       consumer, by the consumer or by a bank that serves one consumer
      - 3 flops and about 1 LUT4. The bank of 16 words of 148 bits measures
-       0.99 LUT4 per bit, its word multiplexer included
+       0.99 LUT4 per bit, its word multiplexer included. A bank that votes
+       for its consumer adds 1 LUT4 per bit
    * - Session table (``regproto_table``)
      - each copy holds the four entries with a clock enable, every reader
        sees them through a vote, and a scrubber in three copies rewrites one
@@ -1126,10 +1128,15 @@ Processor and Sample Registers, section 7.5).
 A setting built with a voter in front of each copy's own flop, as
 ``tmr_setting`` does, measures 7.1 LUT4 per bit, because the vote and the write
 multiplexer need five inputs per copy. That form is kept for single registers
-and must not be used for banks. The channel settings are split over three
-banks by field group, and an apply loads each group of a channel in one cycle,
-timed to the sample pipeline (Channel Processor and Sample Registers,
-section 7.6).
+and must not be used for banks. The channel settings are held in one bank per
+channel, and an apply loads each field group of a channel in one cycle, timed
+to the sample pipeline (Channel Processor and Sample Registers, section 7.6).
+
+Each channel bank votes its three copies and sends its channel the voted set
+(148 nets), and the same vote serves its readback and scrub. The three copies
+used to go to votes in the channel and the channel's vote came back, 592 nets
+per channel, and these nets were a main cause of routing congestion in the
+full design.
 
 7.3 Placement regions
 ---------------------
@@ -1147,7 +1154,8 @@ Every setting bank has its own triplicated scrub sequencer, which rewrites one
 copy of one word at a time: every word of copy a, then of copy b, then of copy
 c, two cycles a word. In the select cycle the word multiplexer registers the
 voted word into the scrub register. The vote is the consumer's own where the
-consumer votes (``settings_voted`` of each channel for the applied settings).
+consumer votes, and the bank's own in the channel banks, which vote for their
+channels.
 In the write cycle the copy being scrubbed loads it through its write bus.
 Because only one copy is written in a cycle, an upset of the scrub register,
 the multiplexer or the vote can spoil at most one copy, which the vote masks

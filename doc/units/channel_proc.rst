@@ -33,11 +33,12 @@ then reload their vote. Everything else in the channel is sample pipeline, and
 every value in it carries a residue, so an upset in it can affect only the
 samples in flight.
 
-The channel votes its settings next to their use. The six coefficients are
-voted once in front of the multipliers, the hold level and the shift once in
-front of the baseline logic, and the threshold inside each of the two flag
-circuits. The channel returns these votes on ``settings_voted``, and
-``sample_regs`` uses them for readback and scrub (section 7).
+The channel takes its applied settings as one voted set (``settings``). The
+three copies are held and voted in the channel's own bank in ``sample_regs``,
+which is placed next to the channel and uses the same vote for readback and
+scrub (section 7.5). The six coefficients go to the multipliers, the hold
+level and the shift to the baseline logic, and the threshold to both flag
+circuits.
 
 The filter adds the two samples of each symmetric tap pair in LUTs and forms
 the six products ``c0 p0`` to ``c5 p5`` on six MULT18X18D (96 for the device).
@@ -92,13 +93,10 @@ The ports of ``channel_proc`` are listed in the following table.
      - in
      - high with the first sample of a decimation window, one cycle in 80
    * - ``settings``
-     - 3 x 148
-     - in
-     - ``channel_settings_t [2:0]``, one copy each
-   * - ``settings_voted``
      - 148
-     - out
-     - ``channel_settings_t``, the channel's vote of ``settings``
+     - in
+     - ``channel_settings_t``, the applied settings as voted in the channel's
+       bank
    * - ``over``
      - 2
      - out
@@ -302,8 +300,13 @@ accumulator and the difference register are not reset. The accumulator
 restarts at the next strobe, and the difference register is cleared by every
 invalid sample, which holds it at 0 while the domain is in reset.
 
-An upset in one settings copy is outvoted where the setting is used, and in
-``settings_voted``, until the scrubber of ``sample_regs`` rewrites the copy.
+An upset in one copy of the applied settings is outvoted in the channel's
+bank, whose vote feeds the channel, the readback and the scrub, until the
+scrubber of ``sample_regs`` rewrites the copy.
+
+The two flag circuits take the threshold from the one vote in the bank. A
+configuration upset in that vote or in its route to the channel can therefore
+reach both flags until the next reload, as in the other shared datapath logic.
 
 7 Sample-Domain Registers
 =========================
@@ -403,8 +406,8 @@ staging words read back the vote of their three copies.
 
 Channel ``c`` occupies the eight words from ``0x1100 + 0x20 c``, listed in the
 following table. Fields are returned as stored, without sign extension. A
-read returns the channel's own vote of its three copies (``settings_voted``),
-so an upset in one copy is never visible. After configuration every channel
+read returns the vote of the three copies in the channel's bank, which is the
+set the channel uses, so an upset in one copy is never visible. After configuration every channel
 holds ``c0 = 0x10000``, the other coefficients 0, threshold ``0x7FFFF``, hold
 level ``0x7FFF`` and shift 8.
 
@@ -440,7 +443,8 @@ output of the channel and changes once a microsecond.
 The staging set and the permit masks are held in two ``tmr_setting_bank``
 instances. The applied settings are held in one bank per channel
 (``g_channel[c].bank``, module ``sample_regs_channel``), which is placed next
-to the channel that votes it. The banks are listed in the following table.
+to its channel. The bank votes its three copies once and sends the voted set
+to the channel on ``settings``. The banks are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +467,7 @@ to the channel that votes it. The banks are listed in the following table.
      - 8
      - 18 or 20
      - accepted ``APPLY``, by field group
-     - ``settings_voted`` of the channel
+     - the bank, 148 bits, also sent to the channel
    * - ``mask_bank``
      - 1
      - 2
@@ -476,6 +480,14 @@ each holding that group for all 16 channels. Those banks were placed as one
 block of about 13,000 cells, and its read multiplexer, its word enables and
 the three copies of all 2,368 applied bits leaving it for the channels could
 not be routed. The settings are therefore split by channel.
+
+The channel banks first sent their three copies to votes inside the channel,
+and the channel returned its vote for scrub and readback. These 592 nets per
+channel, 9,472 in all, were among the most congested wires when the full
+design was routed. A channel bank serves one channel and is placed next to
+it, so it now votes its copies itself and sends one voted set of 148 nets.
+It is the voter next to the consumer that the Beam-Loss Digitizer
+Architecture, section 7, asks for.
 
 A bank holds its words in three copy modules (``copy_a``, ``copy_b``,
 ``copy_c``). Every flop of a copy takes D from the copy's write bus and has a
@@ -523,8 +535,8 @@ channel banks share are the following:
 * an OR of the 16 channels' 20-bit scrub registers, which drives the scrub
   word onto the buses and the applied word into the response.
 
-Each channel bank has its own word multiplexer on its consumer's vote and its
-own scrub register behind it. The multiplexer output is zero unless its
+Each channel bank has its own word multiplexer on its vote and its own scrub
+register behind it. The multiplexer output is zero unless its
 channel is selected, so the channels meet in the OR. A read of an applied
 word and the scrub take the same path, which selects by word inside every
 channel first and across the channels afterwards. For the drop rules, a host
@@ -576,12 +588,14 @@ synthesized alone with ``synth_ecp5 -nowidelut``.
    * - Sequencer and its select votes
      - 292
      - 96
-   * - Vote, in the consumer
-     - 0
+   * - Votes in the channel banks
+     - 2,368
      - 0
 
-A bank whose consumer does not vote every bit needs one more LUT4 per bit for
-the vote. ``tmr_setting`` needs about 6 LUT4 per bit in its three copies,
+The vote takes one LUT4 per bit. It replaces the votes in the channel, where
+the coefficients, the hold level, the shift and the two threshold votes took
+162 LUT4, so the design saves about 15 LUT4 per channel (section 10).
+``tmr_setting`` needs about 6 LUT4 per bit in its three copies,
 because every copy flop takes a five-input function, and a readback
 multiplexer beside it.
 
@@ -628,7 +642,7 @@ gives the same outputs, bit for bit.
 The apply pipeline is held in ``sample_regs_copy``. Each of its five stages
 loads the vote of the stage before it in the three copies, so an upset lasts
 one cycle. Each copy strobes only its own copy of every channel bank, so an
-upset of a strobe writes one copy, which the channel's vote masks and the
+upset of a strobe writes one copy, which the bank's vote masks and the
 scrubber repairs. The channel number and the coefficients and threshold of
 the later groups are held in each copy from the cycle of the first group
 until the third group is written. In every other cycle they reload from the
@@ -642,7 +656,7 @@ gets the whole new set. A reset that begins in cycles 0 to 2 drops the
 ``APPLY``, and the channel keeps its old set.
 
 The answer still comes in cycle 3, and a read of the applied words returns
-the channel's vote. A read whose ``reg_valid`` falls in cycles 4 to 6 could
+the bank's vote. A read whose ``reg_valid`` falls in cycles 4 to 6 could
 therefore return the old threshold with the new coefficients. The bridge
 handshake of the control unit needs several synchronizer delays in each
 direction before the next access reaches the domain, so such a read cannot
@@ -730,37 +744,51 @@ normally.
 10 Resources
 ============
 
-The out-of-context runs (``synth_ecp5 -nowidelut``, nextpnr, recorded in the
-``ooc_channel_proc`` run record) give the figures in the following table,
-with a carry cell counted as two LUT4.
+Each unit synthesized alone (``synth_ecp5 -nowidelut``) gives the figures in
+the following table, with a carry cell counted as two LUT4. The first column
+is the design with the settings voted inside the channels, the second with
+the votes in the channel banks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 15 15 25
+   :widths: 24 12 16 16 12 10 10
 
    * - Unit
-     - LUT4
+     - Instances
+     - LUT4, channel vote
+     - LUT4, bank vote
      - Flops
      - MULT18
-     - Instances
+     - CCU2C
    * - ``channel_proc``
-     - 1,260
-     - 810
-     - 6
      - 16
+     - 1,282
+     - 1,120
+     - 827
+     - 6
+     - 243
    * - ``sample_regs``
+     - 1
      - 4,837
+     - 7,195
      - 8,841
      - 0
-     - 1
+     - 32
+   * - Total
+     -
+     - 25,349
+     - 25,115
+     - 22,073
+     - 96
+     -
 
 In a channel the three baseline copies take 62 LUT4 each and the two flag
-circuits 43 each. The largest parts of the channel level are the residue
-logic (about 300 LUT4), the five adders of the products (174), the setting
-voters (128), the increment shifter (about 100) and the five pre-adders (80).
-In ``sample_regs`` the applied settings take about 2,800 LUT4, of which 1,600
-are the channels' word multiplexers, which also serve readback (section 7.5).
-The ``sample_regs`` figures come from synthesis alone with the applied
-settings split by channel, and the place and route figures of the run record
-predate them. Before the split, the same synthesis gave 4,793 LUT4 and 8,789
-flops.
+circuits 23 each. The largest parts of the channel level are the residue
+logic (about 300 LUT4), the five adders of the products (174), the increment
+shifter (about 100) and the five pre-adders (80). In ``sample_regs`` the
+applied settings take about 5,200 LUT4, of which 1,600 are the channels' word
+multiplexers, which also serve readback, and 2,368 the votes of the channel
+banks (section 7.5). The place and route figures of the ``ooc_channel_proc``
+run record (1,260 LUT4 and 810 flops for ``channel_proc``) predate both
+columns. Before the applied settings were split by channel, ``sample_regs``
+gave 4,793 LUT4 and 8,789 flops.

@@ -35,9 +35,9 @@ module channel_baseline_copy
 
 endmodule
 
-// One over-threshold flag with its own threshold vote. The two flags of a
-// channel are separate instances, so no single upset or transient after
-// the full-sum register can set both.
+// One over-threshold flag. The two flags of a channel are separate
+// instances, so no single upset or transient in the compare or the flag
+// register can set both.
 (* keep_hierarchy *)
 module channel_flag
   import blm_pkg::*;
@@ -46,18 +46,14 @@ module channel_flag
   input  logic                    reset,
   input  logic [FIR_OUT_BITS-1:0] level,
   input  logic                    level_good,
-  input  logic [FIR_OUT_BITS-1:0] threshold [3],
-  output logic [FIR_OUT_BITS-1:0] threshold_voted,
+  input  logic [FIR_OUT_BITS-1:0] threshold,
   output logic                    over
 );
 
   logic [FIR_OUT_BITS:0] margin;
 
-  tmr_vote #(.WIDTH(FIR_OUT_BITS)) threshold_vote (
-    .a(threshold[0]), .b(threshold[1]), .c(threshold[2]), .q(threshold_voted));
-
   // y > T as the sign of T - y, which maps to the carry chain alone
-  assign margin = {threshold_voted[FIR_OUT_BITS-1], threshold_voted} - {level[FIR_OUT_BITS-1], level};
+  assign margin = {threshold[FIR_OUT_BITS-1], threshold} - {level[FIR_OUT_BITS-1], level};
 
   always_ff @(posedge clk or posedge reset)
     if (reset) over <= 1'b0;
@@ -111,9 +107,8 @@ module channel_proc
   input  logic                          sample_unsync,
   input  logic                          decim_strobe,
 
-  // applied settings, one per copy, and their vote for readback and scrub
-  input  channel_settings_t [2:0]       settings,
-  output channel_settings_t             settings_voted,
+  // applied settings, voted in the channel's bank
+  input  channel_settings_t             settings,
 
   // to the permit and the trigger
   output logic [1:0]                    over,
@@ -133,33 +128,16 @@ module channel_proc
   // trees into the product residues.
   logic signed [COEF_BITS-1:0] coefficient [COEF_TAPS];
   (* keep *) logic [1:0]       coefficient_residue [COEF_TAPS];
-  logic [FIR_OUT_BITS-1:0]     threshold_copy [3];
-  logic [FIR_OUT_BITS-1:0]     threshold_voted;
   logic signed [HOLD_BITS-1:0] hold_level;
   logic [SHIFT_BITS-1:0]       shift;
 
-  for (genvar k = 0; k < 3; k++) begin : g_copy_fields
-    assign threshold_copy[k] = settings[k].threshold;
-  end
-
-  tmr_vote #(.WIDTH(COEF_BITS)) c0_vote (.a(settings[0].c0), .b(settings[1].c0), .c(settings[2].c0), .q(coefficient[0]));
-  tmr_vote #(.WIDTH(COEF_BITS)) c1_vote (.a(settings[0].c1), .b(settings[1].c1), .c(settings[2].c1), .q(coefficient[1]));
-  tmr_vote #(.WIDTH(COEF_BITS)) c2_vote (.a(settings[0].c2), .b(settings[1].c2), .c(settings[2].c2), .q(coefficient[2]));
-  tmr_vote #(.WIDTH(COEF_BITS)) c3_vote (.a(settings[0].c3), .b(settings[1].c3), .c(settings[2].c3), .q(coefficient[3]));
-  tmr_vote #(.WIDTH(COEF_BITS)) c4_vote (.a(settings[0].c4), .b(settings[1].c4), .c(settings[2].c4), .q(coefficient[4]));
-  tmr_vote #(.WIDTH(COEF_BITS)) c5_vote (.a(settings[0].c5), .b(settings[1].c5), .c(settings[2].c5), .q(coefficient[5]));
-  tmr_vote #(.WIDTH(HOLD_BITS)) hold_vote (
-    .a(settings[0].hold), .b(settings[1].hold), .c(settings[2].hold), .q(hold_level));
-  tmr_vote #(.WIDTH(SHIFT_BITS)) shift_vote (
-    .a(settings[0].shift), .b(settings[1].shift), .c(settings[2].shift), .q(shift));
+  assign coefficient = '{settings.c0, settings.c1, settings.c2, settings.c3, settings.c4, settings.c5};
+  assign hold_level  = settings.hold;
+  assign shift       = settings.shift;
 
   for (genvar i = 0; i < COEF_TAPS; i++) begin : g_coefficient
     channel_residue #(.WIDTH(COEF_BITS)) check (.value(coefficient[i]), .residue(coefficient_residue[i]));
   end
-
-  // The threshold comes from the voter of the first flag.
-  assign settings_voted = {coefficient[0], coefficient[1], coefficient[2], coefficient[3],
-                           coefficient[4], coefficient[5], threshold_voted, hold_level, shift};
 
   // ==========================================================================
   // Input register
@@ -417,7 +395,6 @@ module channel_proc
   // block them, so a transient in it cannot set a trip.
   logic [1:0]              full_sum_check;
   logic                    level_good;
-  logic [FIR_OUT_BITS-1:0] flag_threshold [2];
 
   channel_residue #(.WIDTH(SUM_BITS)) full_sum_residue_check (.value(full_sum), .residue(full_sum_check));
 
@@ -427,10 +404,8 @@ module channel_proc
   for (genvar k = 0; k < 2; k++) begin : g_flag
     channel_flag flag (
       .clk, .reset(reset[0]), .level(full_sum[SUM_BITS-1:16]), .level_good,
-      .threshold(threshold_copy), .threshold_voted(flag_threshold[k]), .over(over[k]));
+      .threshold(settings.threshold), .over(over[k]));
   end
-
-  assign threshold_voted = flag_threshold[0];
 
   // ==========================================================================
   // Decimator

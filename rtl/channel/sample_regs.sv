@@ -284,9 +284,11 @@ module sample_regs_channel_copy
 
 endmodule
 
-// The applied settings of one channel: its three copies and the word
-// multiplexer on its consumer's vote. The multiplexer output is zero unless
-// the channel is selected, so the channels meet in an OR.
+// The applied settings of one channel: its three copies, their vote and the
+// word multiplexer on that vote. The bank serves one channel and is placed
+// next to it, so the vote is the consumer's and only the voted set leaves
+// for the channel. The multiplexer output is zero unless the channel is
+// selected, so the channels meet in an OR.
 module sample_regs_channel
   import blm_pkg::*;
   import channel_pkg::*;
@@ -302,13 +304,13 @@ module sample_regs_channel
 
   input  logic                     channel_select,
   input  logic [APPLIED_WORDS-1:0] word_select,
-  input  channel_settings_t        voted,
 
-  output channel_settings_t [2:0]  settings,
+  output channel_settings_t        settings,
   output logic [APPLIED_WIDTH-1:0] selected
 );
 
   logic [SETTINGS_BITS-1:0] q [3];
+  logic [SETTINGS_BITS-1:0] voted;
 
   sample_regs_channel_copy copy_a (
     .clk, .data(data[0]), .group_write(group_write[0]), .apply_hit, .scrub_write(scrub_write[0]),
@@ -320,7 +322,9 @@ module sample_regs_channel
     .clk, .data(data[2]), .group_write(group_write[2]), .apply_hit, .scrub_write(scrub_write[2]),
     .scrub_channel(scrub_channel[2]), .scrub_word(scrub_word[2]), .q(q[2]));
 
-  assign settings = {q[2], q[1], q[0]};
+  tmr_vote #(.WIDTH(SETTINGS_BITS)) settings_vote (.a(q[0]), .b(q[1]), .c(q[2]), .q(voted));
+
+  assign settings = voted;
 
   // word multiplexer
   logic [APPLIED_WIDTH-1:0] voted_words [APPLIED_WORDS];
@@ -358,13 +362,12 @@ module sample_regs
   output logic                                 reg_ready,
   output bus_response_t                        reg_response,
 
-  // applied settings and permit masks, one per copy
-  output channel_settings_t [CHANNELS-1:0][2:0] settings,
+  // applied settings, one voted set per channel
+  output channel_settings_t [CHANNELS-1:0]     settings,
+
+  // permit masks, one per copy
   output logic [CHANNELS-1:0]                  channel_enable [3],
   output logic [CHANNELS-1:0]                  trip_mask [3],
-
-  // the channels' vote of their applied settings, for readback and scrub
-  input  channel_settings_t [CHANNELS-1:0]     settings_voted,
 
   // permit
   output logic [2:0]                           rearm,
@@ -567,8 +570,8 @@ module sample_regs
   // ==========================================================================
   // Applied settings
   // ==========================================================================
-  // Copy k of the staging set goes to copy k of the channel, in three field
-  // groups: the baseline fields in the cycle after the accept, the
+  // Copy k of the staging set goes to copy k of the channel bank, in three
+  // field groups: the baseline fields in the cycle after the accept, the
   // coefficients COEF_APPLY_DELAY and the threshold THRESHOLD_APPLY_DELAY
   // cycles later, from the fields held in that first cycle.
   localparam int LATER_LOW = BASELINE_FIELD_BITS;
@@ -629,7 +632,7 @@ module sample_regs
     sample_regs_channel bank (
       .clk, .data(applied_bus), .group_write, .apply_hit(apply_hit[ch]), .scrub_write,
       .scrub_channel(scrub_here), .scrub_word, .channel_select(channel_select[ch]), .word_select,
-      .voted(settings_voted[ch]), .settings(settings[ch]), .selected(selected[ch]));
+      .settings(settings[ch]), .selected(selected[ch]));
   end
 
   // The register read and the scrub word meet here, one word of one channel.

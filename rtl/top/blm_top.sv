@@ -179,8 +179,7 @@ module blm_top
   logic [CHANNELS-1:0][1:0]        over, blind;
   logic [CHANNELS-1:0][DECIM_BITS-1:0] decim_sum;
   logic [CHANNELS-1:0]             decim_unsync, decim_error, decim_valid;
-  channel_settings_t [CHANNELS-1:0][2:0] settings;
-  channel_settings_t [CHANNELS-1:0]      settings_voted;
+  channel_settings_t [CHANNELS-1:0] settings;
   logic                            decim_strobe;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -201,7 +200,7 @@ module blm_top
       .clk(sample_clk), .reset(sample_reset),
       .sample_data(samples[c]), .sample_residue(residue), .sample_valid(valid),
       .sample_unsync(timing_unsync), .decim_strobe,
-      .settings(settings[c]), .settings_voted(settings_voted[c]),
+      .settings(settings[c]),
       .over(over[c]), .blind(blind[c]),
       .decim_sum(decim_sum[c]), .decim_unsync(decim_unsync[c]), .decim_error(decim_error[c]),
       .decim_valid(decim_valid[c])
@@ -222,7 +221,7 @@ module blm_top
     .clk(sample_clk), .reset(sample_reset),
     .reg_valid(sample_reg_valid), .reg_request(sample_reg_request),
     .reg_ready(regs_ready), .reg_response(regs_response),
-    .settings, .settings_voted, .channel_enable, .trip_mask,
+    .settings, .channel_enable, .trip_mask,
     .rearm, .drop_present, .permit_state, .armed(armed_permit), .trips,
     .blind, .decim_sum, .decim_unsync, .decim_error
   );

@@ -51,34 +51,20 @@ module tb
   // ==========================================================================
   // Sample registers
   // ==========================================================================
-  bus_response_t                         response;
-  channel_settings_t [CHANNELS-1:0][2:0] settings;
-  channel_settings_t [CHANNELS-1:0]      settings_voted;
-  logic [CHANNELS-1:0]                   channel_enable [3];
-  logic [CHANNELS-1:0]                   trip_mask [3];
-  logic [2:0]                            rearm;
-  channel_settings_t                     probed_voted [2];
+  bus_response_t                    response;
+  channel_settings_t [CHANNELS-1:0] settings;
+  logic [CHANNELS-1:0]              channel_enable [3];
+  logic [CHANNELS-1:0]              trip_mask [3];
+  logic [2:0]                       rearm;
 
   sample_regs registers (
     .clk, .reset({3{reset}}), .reg_valid, .reg_request({reg_write, reg_address, reg_data, reg_master}),
-    .reg_ready, .reg_response(response), .settings, .channel_enable, .trip_mask, .settings_voted,
+    .reg_ready, .reg_response(response), .settings, .channel_enable, .trip_mask,
     .rearm, .drop_present('0), .permit_state('0), .armed('0), .trips('{'0, '0, '0}), .blind('0),
     .decim_sum('0), .decim_unsync('0), .decim_error('0));
 
   assign reg_read_data = response.data;
   assign reg_status    = response.status;
-
-  // channels without a processor vote here
-  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_vote
-    if (ch == APPLIED) begin : g_applied
-      assign settings_voted[ch] = probed_voted[0];
-    end else if (ch == OTHER) begin : g_other
-      assign settings_voted[ch] = probed_voted[1];
-    end else begin : g_plain
-      assign settings_voted[ch] = (settings[ch][0] & settings[ch][1]) | (settings[ch][0] & settings[ch][2])
-                                | (settings[ch][1] & settings[ch][2]);
-    end
-  end
 
   // ==========================================================================
   // Channels
@@ -92,11 +78,12 @@ module tb
     logic                         channel_unsync;
     logic                         channel_error;
     logic                         channel_valid;
+    logic [SETTINGS_BITS-1:0]     copy_a, copy_b, copy_c;
 
     channel_proc processor (
       .clk, .reset({3{reset}}), .sample_data, .sample_residue, .sample_valid(1'b1), .sample_unsync(1'b0),
-      .decim_strobe, .settings(settings[CH]), .settings_voted(probed_voted[i]), .over(channel_over),
-      .blind(channel_blind), .decim_sum(channel_sum), .decim_unsync(channel_unsync), .decim_error(channel_error),
+      .decim_strobe, .settings(settings[CH]), .over(channel_over), .blind(channel_blind),
+      .decim_sum(channel_sum), .decim_unsync(channel_unsync), .decim_error(channel_error),
       .decim_valid(channel_valid));
 
     assign over[2*i +: 2]                           = channel_over;
@@ -105,7 +92,11 @@ module tb
     assign decim_valid[i]                           = channel_valid;
     assign decim_sum[i*DECIM_BITS +: DECIM_BITS]    = channel_sum;
     assign decim_error[i]                           = channel_error;
-    assign copies_agree[i] = settings[CH][0] == settings[CH][1] && settings[CH][1] == settings[CH][2];
+    assign copy_a = registers.g_channel[CH].bank.copy_a.value;
+    assign copy_b = registers.g_channel[CH].bank.copy_b.value;
+    assign copy_c = registers.g_channel[CH].bank.copy_c.value;
+
+    assign copies_agree[i] = copy_a == copy_b && copy_b == copy_c;
   end
 
 endmodule

@@ -16,14 +16,29 @@ module tb;
   logic                          sample_valid = 1'b0;
   logic                          sample_unsync = 1'b0;
   logic                          decim_strobe = 1'b0;
-  channel_settings_t [2:0]       settings;
-  channel_settings_t             settings_voted;
+  channel_settings_t             settings;
   logic [1:0]                    over;
   logic [1:0]                    blind;
   logic signed [DECIM_BITS-1:0]  decim_sum;
   logic                          decim_unsync;
   logic                          decim_error;
   logic                          decim_valid;
+
+  // ==========================================================================
+  // Settings bank
+  // ==========================================================================
+  // The three copies of a case, one of them possibly corrupted, are loaded
+  // into the bank flops, and the channel takes the bank's vote.
+  logic [SETTINGS_BITS-1:0] bank_data [3];
+  logic [2:0]               bank_write [3] = '{3'b000, 3'b000, 3'b000};
+  logic                     bank_hit = 1'b0;
+  logic [APPLIED_WORDS-1:0] no_word [3] = '{'0, '0, '0};
+  logic [APPLIED_WIDTH-1:0] selected;
+
+  sample_regs_channel bank (
+    .clk, .data(bank_data), .group_write(bank_write), .apply_hit(bank_hit), .scrub_write(3'b000),
+    .scrub_channel(3'b000), .scrub_word(no_word), .channel_select(1'b0), .word_select('0), .settings,
+    .selected);
 
   channel_proc dut (.*);
 
@@ -77,9 +92,17 @@ module tb;
     logic [BASELINE_BITS-1:0] baseline_voted;
     if (!$value$plusargs("vectors=%s", directory)) $fatal(1, "+vectors=DIR missing");
     load(directory);
-    for (int k = 0; k < 3; k++) settings[k] = settings_file[k];
+    for (int k = 0; k < 3; k++) bank_data[k] = settings_file[k];
+    bank_write = '{3'b111, 3'b111, 3'b111};
+    bank_hit   = 1'b1;
+    @(negedge clk);
+    bank_write = '{3'b000, 3'b000, 3'b000};
+    bank_hit   = 1'b0;
+    if (bank.copy_a.value != settings_file[0] || bank.copy_b.value != settings_file[1]
+        || bank.copy_c.value != settings_file[2])
+      fail("bank load", 0, 64'(bank.copy_a.value), 64'(settings_file[0]));
 
-    repeat (4) @(negedge clk);
+    repeat (3) @(negedge clk);
     reset = '0;
 
     // after edge e: sample e-1 in the input register, d of e-2, s of e-6
@@ -87,8 +110,7 @@ module tb;
       @(negedge clk);
       if (e >= 1) begin
         n = e - 1;
-        // one settings copy may be corrupted, so its accumulator copy is
-        // outvoted every cycle; the vote must match
+        // accumulator vote against the model
         baseline_voted = (dut.accumulator[0] & dut.accumulator[1]) | (dut.accumulator[0] & dut.accumulator[2])
                        | (dut.accumulator[1] & dut.accumulator[2]);
         if (n < samples && baseline_voted != expect_baseline[n])
@@ -127,9 +149,10 @@ module tb;
       end
     end
 
-    // the vote returned for readback and scrub
-    if (settings_voted != ((settings[0] & settings[1]) | (settings[0] & settings[2]) | (settings[1] & settings[2])))
-      fail("settings_voted", 0, 64'(settings_voted), 64'(settings[0]));
+    // the set that the bank hands to the channel
+    if (settings != ((settings_file[0] & settings_file[1]) | (settings_file[0] & settings_file[2])
+                     | (settings_file[1] & settings_file[2])))
+      fail("bank vote", 0, 64'(settings), 64'(settings_file[0]));
 
     $display("%s: %0d samples, %0d over, %0d sums, %0d mismatches", directory, samples, checked_over,
              checked_decim, errors);

@@ -16,8 +16,7 @@ module tb;
   logic                          sample_valid = 1'b1;
   logic                          sample_unsync = 1'b0;
   logic                          decim_strobe = 1'b0;
-  channel_settings_t [2:0]       settings;
-  channel_settings_t             settings_voted;
+  channel_settings_t             settings;
   logic [1:0]                    over;
   logic [1:0]                    blind;
   logic signed [DECIM_BITS-1:0]  decim_sum;
@@ -106,8 +105,7 @@ module tb;
     int    single_flag;
 
     void'($value$plusargs("plant=%d", plant));
-    for (int k = 0; k < 3; k++)
-      settings[k] = {18'h10000, 18'h0, 18'h0, 18'h0, 18'h0, 18'h0, 20'd500, 16'h7FFF, 4'd8};
+    settings = {18'h10000, 18'h0, 18'h0, 18'h0, 18'h0, 18'h0, 20'd500, 16'h7FFF, 4'd8};
 
     repeat (4) @(negedge clk);
     reset = '0;

@@ -18,8 +18,7 @@ module tb;
   bus_request_t                          reg_request = '0;
   logic                                  reg_ready;
   bus_response_t                         reg_response;
-  channel_settings_t [CHANNELS-1:0][2:0] settings;
-  channel_settings_t [CHANNELS-1:0]      settings_voted;
+  channel_settings_t [CHANNELS-1:0]      settings;
   logic [CHANNELS-1:0]                   channel_enable [3];
   logic [CHANNELS-1:0]                   trip_mask [3];
   logic [2:0]                            rearm;
@@ -34,10 +33,13 @@ module tb;
 
   sample_regs dut (.*);
 
-  // the channels vote their settings and return the vote
-  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
-    assign settings_voted[ch] = (settings[ch][0] & settings[ch][1]) | (settings[ch][0] & settings[ch][2])
-                              | (settings[ch][1] & settings[ch][2]);
+  // the three copies of every channel bank, copy k of channel c at 3 c + k
+  logic [CHANNELS*3*SETTINGS_BITS-1:0] bank_copies;
+
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_copies
+    assign bank_copies[(3 * ch + 0) * SETTINGS_BITS +: SETTINGS_BITS] = dut.g_channel[ch].bank.copy_a.value;
+    assign bank_copies[(3 * ch + 1) * SETTINGS_BITS +: SETTINGS_BITS] = dut.g_channel[ch].bank.copy_b.value;
+    assign bank_copies[(3 * ch + 2) * SETTINGS_BITS +: SETTINGS_BITS] = dut.g_channel[ch].bank.copy_c.value;
   end
 
   // ==========================================================================
@@ -133,7 +135,7 @@ module tb;
 
   task automatic expect_copies(input string what, input int channel, input logic [SETTINGS_BITS-1:0] want);
     logic [CHANNELS*3*SETTINGS_BITS-1:0] flat;
-    flat = settings;
+    flat = bank_copies;
     for (int k = 0; k < 3; k++)
       if (flat[(3 * channel + k) * SETTINGS_BITS +: SETTINGS_BITS] != want) begin
         $display("%s: channel %0d copy %0d is %h, expected %h", what, channel, k,
@@ -146,13 +148,17 @@ module tb;
     logic [SETTINGS_BITS-1:0] value;
     logic [31:0]              word;
     logic [CHANNELS*3*SETTINGS_BITS-1:0] flat;
-    flat = settings;
+    flat = bank_copies;
     for (int k = 0; k < 3; k++) begin
       value = flat[(3 * channel + k) * SETTINGS_BITS +: SETTINGS_BITS];
       if (value != want) begin
         $display("%s: channel %0d copy %0d is %h, expected %h", what, channel, k, value, want);
         errors++;
       end
+    end
+    if (settings[channel] != want) begin
+      $display("%s: channel %0d gets %h, expected %h", what, channel, settings[channel], want);
+      errors++;
     end
     value = want;
     for (int w = 0; w < 8; w++) begin
@@ -236,7 +242,7 @@ module tb;
     logic [SETTINGS_BITS-1:0]            value;
     logic [19:0]                         word;
     logic [CHANNELS*3*SETTINGS_BITS-1:0] flat;
-    flat = settings;
+    flat = bank_copies;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       want = (ch == 3) ? set_3 : (ch == 9) ? set_9 : SETTINGS_RESET;
       for (int k = 0; k < 3; k++) begin
@@ -322,8 +328,12 @@ module tb;
     force dut.g_channel[9].bank.copy_a.value[147:COEF_LOW] = second_set[147:COEF_LOW] ^ 108'h1;
     @(negedge clk);
     release dut.g_channel[9].bank.copy_a.value[147:COEF_LOW];
-    if (settings[9][0] == second_set) begin
+    if (bank_copies[27 * SETTINGS_BITS +: SETTINGS_BITS] == second_set) begin
       $display("copy a upset: not applied");
+      errors++;
+    end
+    if (settings[9] != second_set) begin
+      $display("copy a upset: channel 9 gets %h", settings[9]);
       errors++;
     end
     read("copy a upset", 16'h1100 + 16'(32 * 9 + 4 * 5), 32'(second_set[57:40]));
@@ -337,6 +347,11 @@ module tb;
       $display("bank upsets not applied");
       errors++;
     end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (settings[ch] != ((ch == 3) ? first_set : (ch == 9) ? second_set : SETTINGS_RESET)) begin
+        $display("bank upsets: channel %0d gets %h", ch, settings[ch]);
+        errors++;
+      end
     read("channel 4 over upsets", 16'h1100 + 16'(32 * 4 + 4 * 6), 32'h7FFFF);
     read("staging word over upsets", 16'h1000 + 16'(4 * 7), words[7]);
     read("enable over upsets", 16'h1040, 32'hFFFF);

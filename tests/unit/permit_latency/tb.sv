@@ -22,7 +22,7 @@ module tb;
   // ==========================================================================
   logic signed [SAMPLE_BITS-1:0] sample_data = '0;
   logic [1:0]                    sample_residue = '0;
-  channel_settings_t [2:0]       settings;
+  channel_settings_t             settings;
   logic [1:0]                    channel_over;
   logic [1:0]                    channel_blind;
   logic signed [DECIM_BITS-1:0]  decim_sum;
@@ -96,8 +96,7 @@ module tb;
 
   initial begin
     void'($value$plusargs("plant=%d", plant));
-    for (int k = 0; k < 3; k++)
-      settings[k] = {18'h10000, 18'h0, 18'h0, 18'h0, 18'h0, 18'h0, 20'd500, 16'h7FFF, 4'd8};
+    settings = {18'h10000, 18'h0, 18'h0, 18'h0, 18'h0, 18'h0, 20'd500, 16'h7FFF, 4'd8};
 
     #100000;
     ctrl_reset = '0;

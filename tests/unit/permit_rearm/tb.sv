@@ -24,7 +24,7 @@ module tb;
   bus_request_t                        reg_request = '0;
   logic                                reg_ready;
   bus_response_t                       reg_response;
-  channel_settings_t [CHANNELS-1:0][2:0] settings;
+  channel_settings_t [CHANNELS-1:0]    settings;
   logic [CHANNELS-1:0]                 channel_enable [3];
   logic [CHANNELS-1:0]                 trip_mask [3];
   logic [2:0]                          rearm;
