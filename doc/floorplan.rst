@@ -85,15 +85,11 @@ channel.
    * - Band
      - Units
    * - upper
-     - ``net``, ``control_top``, ``event_builder``
+     - ``net``, ``control_top``, ``event_builder``, ``capture_buffers``,
+       ``timing_trigger``
    * - lower
      - both ``adc_capture``, the 16 ``channel_proc``, ``sample_regs``,
-       ``capture_buffers``, ``permit``, ``timing_trigger``
-
-Each channel's six MULT18X18D are held to a window of eight neighbouring
-sites in one DSP row, channel k in row 10, 34 or 58 for k mod 3 equal to 0, 1
-or 2. Without the windows the placer put a channel's multipliers up to 90
-columns from its filter registers.
+       ``permit``
 
 2 Device Rows
 =============
@@ -163,7 +159,7 @@ has a path component ``copy_a``, ``copy_b`` or ``copy_c``, choosing the
 stripe of that copy in the band of the cell's unit. nextpnr joins the
 instance path of a flattened cell name with dots (for example
 ``scrubber.copy_b.count_TRELLIS_FF_Q_9``), and both dots and slashes are
-accepted as separators. It also creates the multiplier windows. The script
+accepted as separators. The script
 prints the cells constrained in each region and stripe by type against the
 sites, and it stops with an error for a cell whose name names two copies, for
 a cell type that does not fit its stripe, and for a device of another size.

@@ -32,21 +32,12 @@ REPORTED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT1
 # single rectangle.
 BAND_ROWS = {"upper": (2, 48), "lower": (50, 93)}
 UNIT_BANDS = {
-    "network": "upper", "control": "upper", "builder": "upper",
-    "capture_a": "lower", "capture_b": "lower", "buffers": "lower", "beam_permit": "lower",
-    "timing_unit": "lower", "g_channel": "lower", "registers": "lower",
+    "network": "upper", "control": "upper", "builder": "upper", "buffers": "upper",
+    "timing_unit": "upper",
+    "capture_a": "lower", "capture_b": "lower", "beam_permit": "lower", "g_channel": "lower",
+    "registers": "lower",
 }
 DEFAULT_BAND = "upper"
-
-# Multiplier windows of the channel processors. Left to itself, the placer
-# put a channel's multipliers up to 90 columns from its filter registers.
-# Each channel gets a window of eight neighbouring MULT18X18D sites for its
-# six multipliers, six windows to each of the three DSP rows. A window with
-# no spare site kept the static placer from legalising the multipliers.
-DSP_ROWS = (10, 34, 58)
-DSP_WINDOW = 8
-DSP_MULTIPLIERS = 6
-CHANNELS = 16
 
 
 class RegionError(Exception):
@@ -135,41 +126,15 @@ def constrain(context):
         context.constrainCellToRegion(name, f"{region}_{band}")
         used[(region, band)][cell.type] = used[(region, band)].get(cell.type, 0) + 1
 
-    # multiplier windows
-    dsp_sites = {}
-    for bel, x, y, kind in bels:
-        if kind == "MULT18X18D" and y in DSP_ROWS:
-            dsp_sites.setdefault(y, []).append(x)
-    windows = {}
-    for channel in range(CHANNELS):
-        row = DSP_ROWS[channel % len(DSP_ROWS)]
-        slot = channel // len(DSP_ROWS)
-        columns = sorted(dsp_sites[row])
-        window = columns[slot * DSP_WINDOW:(slot + 1) * DSP_WINDOW]
-        if len(window) != DSP_WINDOW:
-            raise RegionError(f"DSP row {row} has no window for channel {channel}")
-        windows[channel] = (row, window[0], window[-1])
-        context.createRectangularRegion(f"dsp_{channel}", window[0], row, window[-1], row)
-    multipliers = {channel: 0 for channel in windows}
-    for name, cell in context.cells:
-        match = re.match(r"g_channel\[(\d+)\]", name)
-        if cell.type == "MULT18X18D" and match:
-            channel = int(match.group(1))
-            context.constrainCellToRegion(name, f"dsp_{channel}")
-            multipliers[channel] += 1
-    for channel, count in multipliers.items():
-        if count > DSP_MULTIPLIERS:
-            raise RegionError(f"channel {channel} has {count} multipliers, more than {DSP_MULTIPLIERS}")
-
     for key in sorted(used):
         for kind, count in used[key].items():
             if count > capacity[key].get(kind, 0):
                 raise RegionError(f"stripe {key[0]} {key[1]} has {capacity[key].get(kind, 0)} {kind} "
                                   f"sites for {count} cells")
-    return capacity, used, defaulted, windows, multipliers
+    return capacity, used, defaulted
 
 
-def report(capacity, used, defaulted, windows, multipliers):
+def report(capacity, used, defaulted):
     print("regions: rows " + ", ".join(f"{r} {a}-{b}" for r, a, b in STRIPES))
     print(f"regions: {'region':8s}{'cells':>8s}" + "".join(f"{k:>24s}" for k in REPORTED_TYPES))
     for region in sorted(set(COPIES.values())):
@@ -183,10 +148,6 @@ def report(capacity, used, defaulted, windows, multipliers):
         columns = "".join(f"{used[(region, band)].get(k, 0):>10d} of {capacity[(region, band)].get(k, 0):>9d}"
                           for k in REPORTED_TYPES)
         print(f"regions: stripe {region} {band:6s}{cells:>8d}{columns}")
-    placed = [f"{channel}:{count}@{row}/{first}-{last}" for channel, (row, first, last) in windows.items()
-              for count in [multipliers[channel]] if count]
-    if placed:
-        print(f"regions: multiplier windows (channel:count@row/columns) {' '.join(placed)}")
     if defaulted:
         print(f"regions: units without a band, placed {DEFAULT_BAND}: {', '.join(sorted(defaulted))}")
 

@@ -37,7 +37,7 @@ Other targets:
 | `make synth` | every unit synthesized alone in parallel, then linked (`flow/synth_units.py`) |
 | `make copies` | three copies of every protected block in the netlist, protected flop list |
 | `make pack` | nextpnr-ecp5 packing with the pin constraints |
-| `make pnr SEED=n` | place and route with the region script |
+| `make pnr SEED=n` | place and route with the region and repair scripts, then the global-line and region checks and a placement picture |
 | `make full` | synthesis, copy check, four seeds side by side and their summary |
 | `make model` | the Murphi models of the register protocol and the capture slots |
 | `make faults` | the planted-fault table `tests/faults/faults.csv` |
