@@ -1118,7 +1118,9 @@ Processor and Sample Registers, section 7.5).
        consumer, by the consumer or by a bank that serves one consumer
      - 3 flops and about 1 LUT4. The bank of 16 words of 148 bits measures
        0.99 LUT4 per bit, its word multiplexer included. A bank that votes
-       for its consumer adds 1 LUT4 per bit
+       for its consumer adds 1 LUT4 per bit. The channel banks, which also
+       scrub from that vote through a write bus of their own, add another,
+       about 3 LUT4 per bit in all
    * - Session table (``regproto_table``)
      - each copy holds the four entries with a clock enable, every reader
        sees them through a vote, and a scrubber in three copies rewrites one
@@ -1138,6 +1140,14 @@ used to go to votes in the channel and the channel's vote came back, 592 nets
 per channel, and these nets were a main cause of routing congestion in the
 full design.
 
+An apply writes the vote of the staging set into the three copies of the
+channel bank from one apply bus of 148 bits, which reaches all 16 banks. Each
+copy loads it on its own copy's strobe. The banks used to share three buses,
+one per copy, which also carried the scrub word read from one bank, and these
+buses were the most congested nets of the full route. The channel banks are
+therefore scrubbed inside each bank, which costs one LUT4 per stored bit for
+the bank's write bus.
+
 7.3 Placement regions
 ---------------------
 
@@ -1154,8 +1164,7 @@ Every setting bank has its own triplicated scrub sequencer, which rewrites one
 copy of one word at a time: every word of copy a, then of copy b, then of copy
 c, two cycles a word. In the select cycle the word multiplexer registers the
 voted word into the scrub register. The vote is the consumer's own where the
-consumer votes, and the bank's own in the channel banks, which vote for their
-channels.
+consumer votes.
 In the write cycle the copy being scrubbed loads it through its write bus.
 Because only one copy is written in a cycle, an upset of the scrub register,
 the multiplexer or the vote can spoil at most one copy, which the vote masks
@@ -1164,6 +1173,12 @@ write reached the same word in the select cycle, when a host write to that
 copy holds its bus in the write cycle, or when the multiplexer served a
 register read in the select cycle.
 
+The channel banks share one triplicated sequencer, which sends each copy only
+its word strobes. Every channel bank rewrites that word of that copy from its
+own vote in the same cycle, one cycle a word, through its own write bus. The
+step waits while an apply writes a field group, so a word is never scrubbed
+in the cycle of its apply.
+
 The sequencer holds its word both as an index and as a one-hot select, which
 steps with the index and is protected with it. The word enables of the copies
 and the scrub select of the multiplexer are a vote of these flops, with no
@@ -1171,8 +1186,8 @@ decoder between the sequencer and the words. A register read decodes its word
 address in the cycle of the read, so the read port keeps its timing.
 
 Without reads or writes a pass of a bank takes 6 cycles a word. The applied
-channel settings (16 words) take 96 cycles, 1.2 us, and every bank of the
-image is rewritten well within the 100 us of the plan. The session table of the
+channel settings take 24 cycles (0.3 us) for all channels at once, and every
+bank of the image is rewritten well within the 100 us of the plan. The session table of the
 register protocol is scrubbed the same way, one word of one copy in every cycle
 that the engine leaves its multiplexer free, 12 free cycles a sweep.
 

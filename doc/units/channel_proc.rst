@@ -329,8 +329,8 @@ The staging set records the master that wrote it and a written mask of its
 nine words. A staging write from the owner sets its bit in the mask. A write
 from any other master clears the mask, sets only its own bit and makes that
 master the owner. ``APPLY`` is accepted only from the owner with all nine
-bits set. It then clears the mask and copies copy ``k`` of the staging set into
-copy ``k`` of the selected channel in three field groups, timed so that every
+bits set. It then clears the mask and writes the vote of the staging set into
+the three copies of the selected channel in three field groups, timed so that every
 sample is processed wholly with the old set or wholly with the new one
 (section 7.6). Any other apply is answered with status 3 and changes nothing.
 The outcomes are listed in the following table.
@@ -489,8 +489,8 @@ it, so it now votes its copies itself and sends one voted set of 148 nets.
 It is the voter next to the consumer that the Beam-Loss Digitizer
 Architecture, section 7, asks for.
 
-A bank holds its words in three copy modules (``copy_a``, ``copy_b``,
-``copy_c``). Every flop of a copy takes D from the copy's write bus and has a
+A ``tmr_setting_bank`` holds its words in three copy modules (``copy_a``,
+``copy_b``, ``copy_c``). Every flop of a copy takes D from the copy's write bus and has a
 clock enable per word, so a stored bit needs no logic of its own. The bus of
 copy ``k`` carries the host data of copy ``k`` in a host write cycle and the
 scrub register otherwise. A host write loads all three copies of its word in
@@ -514,39 +514,54 @@ these cases:
 
 The multiplexer also serves readback. A read of a bank word registers its
 vote in the cycle after the request capture, and the response takes it in the
-next cycle, so the answer keeps its latency of three cycles.
+next cycle, so the answer keeps its latency of three cycles. The channel banks
+read back the same way.
 
 A channel bank holds the eight words of section 7.3 in the settings layout.
-The coefficient words share the enable term of the coefficient strobe, and
-the threshold word and the hold and shift word have their own, so each field
-group of an apply is written in its own cycle (section 7.6). The channel
-banks do not carry their own buses and sequencer, because a bus in every
-channel puts a multiplexer in front of every stored bit. One
-``tmr_setting_bank`` per channel was synthesized to check this, and its copies
-alone take 531 LUT4, or about 8,500 for the 16 channels. The parts that the
-channel banks share are the following:
+Its three copies load from one write bus in the bank, which carries the apply
+bus in the cycle of a field group and the bank's own vote otherwise. The
+coefficient words share the enable term of the coefficient strobe, and the
+threshold word and the hold and shift word have their own, so each field
+group of an apply is written in its own cycle (section 7.6). The banks share
+the following parts, driven in ``sample_regs``:
 
-* one data bus per copy (148 bits), driven in ``sample_regs``, which carries
-  a field group of staging copy ``k`` in its write cycle and the scrub word
-  otherwise,
-* one triplicated sequencer (``applied_scrub``), which walks copy a, b and
-  c, and within a copy every channel and its eight words, with the rules and
-  timing above,
-* an OR of the 16 channels' 20-bit scrub registers, which drives the scrub
-  word onto the buses and the applied word into the response.
+* the apply bus (``apply_data``, 148 bits), which carries the vote of the
+  staging set, with the coefficients and the threshold taken from the vote
+  of the fields held in the apply pipeline,
+* the vote of the three copies' field group strobes (``apply_group``), which
+  switches the write bus of every bank to the apply bus for that group,
+* one triplicated sequencer (``applied_scrub``), which sends each copy its
+  word strobes and nothing else.
 
-Each channel bank has its own word multiplexer on its vote and its own scrub
-register behind it. The multiplexer output is zero unless its
-channel is selected, so the channels meet in the OR. A read of an applied
-word and the scrub take the same path, which selects by word inside every
-channel first and across the channels afterwards. For the drop rules, a host
-write is a field group write of the apply, and it reaches the same word only
-in the selected channel.
+Each copy of a bank loads the apply bus on its own copy's strobe when its
+channel is selected. A strobe upset in one copy leaves the group vote
+unchanged, so that copy reloads its own vote and nothing is written.
+
+The sequencer walks the eight words of copy a, then of copy b, then of copy
+c, one cycle a word, and every bank rewrites that word of that copy from its
+own vote in the same cycle. Only one copy is written in a cycle, so an upset
+of the write bus or the vote spoils at most one copy, which the vote masks
+and the next pass corrects. The step waits while any field group is on the
+apply bus, so a word is never scrubbed in the cycle in which an apply writes
+it. Register reads do not delay the scrub.
+
+The applied settings used to share three buses, one per copy, which carried a
+field group or the scrub word. The scrub word was read from one bank's vote
+and reached every bank through an OR of the 16 banks. The 444 bus nets each
+reached all 16 banks, and with the scrub loop across the device they were the
+most congested nets of the full route. The apply bus now has 148 nets and the
+scrub stays inside each bank.
+
+Each channel bank has its own word multiplexer on its vote and its own read
+register behind it. The multiplexer output is zero unless its channel is
+selected, so the channels meet in an OR. A read of an applied word selects by
+word inside every channel first and across the channels afterwards.
 
 Without reads or writes a pass of a ``tmr_setting_bank`` takes ``6 x words``
-cycles, and a pass of the applied settings takes ``6 x 16 x 8`` cycles. The
-scrub periods are listed in the following table, against the 100 us (8,000
-cycles) required for every copy.
+cycles, and a pass of the applied settings ``3 x 8`` cycles in every channel
+at once. An ``APPLY`` holds the applied scrub for three cycles. The scrub
+periods are listed in the following table, against the 100 us (8,000 cycles)
+required for every copy.
 
 .. list-table::
    :header-rows: 1
@@ -556,8 +571,8 @@ cycles) required for every copy.
      - Cycles a pass
      - Time at 80 MHz
    * - applied settings, all channels
-     - 768
-     - 9.6 us
+     - 24
+     - 0.3 us
    * - ``stage_bank``
      - 54
      - 0.68 us
@@ -577,25 +592,34 @@ synthesized alone with ``synth_ecp5 -nowidelut``.
      - LUT4
      - Flops
    * - Channel copies: clock enables
-     - 432
+     - 384
      - 7,104
+   * - Channel write buses
+     - 2,368
+     - 0
    * - Channel word multiplexers
      - 1,600
      - 0
-   * - Channel scrub registers, selects, OR and data buses
-     - about 690
+   * - Channel read registers, read selects and OR
+     - about 120
      - 320
-   * - Sequencer and its select votes
-     - 292
-     - 96
+   * - Apply bus vote of the held fields
+     - 132
+     - 0
+   * - Sequencer
+     - 93
+     - 30
    * - Votes in the channel banks
      - 2,368
      - 0
 
-The vote takes one LUT4 per bit. It replaces the votes in the channel, where
-the coefficients, the hold level, the shift and the two threshold votes took
-162 LUT4, so the design saves about 15 LUT4 per channel (section 10).
-``tmr_setting`` needs about 6 LUT4 per bit in its three copies,
+The write bus in each bank takes one LUT4 per bit, because every stored bit
+chooses between the apply bus and its own vote. It replaces the three shared
+buses (444 LUT4), so ``sample_regs`` grows by about 1,800 LUT4 in exchange
+for the routing. The bank vote takes one LUT4 per bit. It replaces the votes
+in the channel, where the coefficients, the hold level, the shift and the two
+threshold votes took 162 LUT4, so the design saves about 15 LUT4 per channel
+(section 10). ``tmr_setting`` needs about 6 LUT4 per bit in its three copies,
 because every copy flop takes a five-input function, and a readback
 multiplexer beside it.
 
@@ -641,9 +665,10 @@ gives the same outputs, bit for bit.
 
 The apply pipeline is held in ``sample_regs_copy``. Each of its five stages
 loads the vote of the stage before it in the three copies, so an upset lasts
-one cycle. Each copy strobes only its own copy of every channel bank, so an
-upset of a strobe writes one copy, which the bank's vote masks and the
-scrubber repairs. The channel number and the coefficients and threshold of
+one cycle. Each copy strobes only its own copy of every channel bank, and the
+apply bus is switched by the vote of the strobes, so an upset of a strobe
+makes one copy reload its own vote or miss the new set, which the bank's vote
+masks and the scrubber repairs. The channel number and the coefficients and threshold of
 the later groups are held in each copy from the cycle of the first group
 until the third group is written. In every other cycle they reload from the
 request and the staging set, so they need no scrubber. A staging write that follows
@@ -719,11 +744,11 @@ three flops.
      - \-
      - 1
    * - Bank sequencers (applied settings, staging, masks)
-     - 56
+     - 34
      - \-
      - 1
    * - Total
-     - 707
+     - 685
      - 2,548
      -
 
@@ -747,7 +772,7 @@ normally.
 Each unit synthesized alone (``synth_ecp5 -nowidelut``) gives the figures in
 the following table, with a carry cell counted as two LUT4. The first column
 is the design with the settings voted inside the channels, the second with
-the votes in the channel banks.
+the votes and the scrub in the channel banks.
 
 .. list-table::
    :header-rows: 1
@@ -770,15 +795,15 @@ the votes in the channel banks.
    * - ``sample_regs``
      - 1
      - 4,837
-     - 7,195
-     - 8,841
+     - 8,932
+     - 8,775
      - 0
      - 32
    * - Total
      -
      - 25,349
-     - 25,115
-     - 22,073
+     - 26,852
+     - 22,007
      - 96
      -
 
@@ -786,9 +811,10 @@ In a channel the three baseline copies take 62 LUT4 each and the two flag
 circuits 23 each. The largest parts of the channel level are the residue
 logic (about 300 LUT4), the five adders of the products (174), the increment
 shifter (about 100) and the five pre-adders (80). In ``sample_regs`` the
-applied settings take about 5,200 LUT4, of which 1,600 are the channels' word
-multiplexers, which also serve readback, and 2,368 the votes of the channel
-banks (section 7.5). The place and route figures of the ``ooc_channel_proc``
+applied settings take about 7,000 LUT4, of which 2,368 are the write buses
+of the channel banks, 2,368 their votes and 1,600 their word multiplexers
+(section 7.5). With the three shared buses and the central scrub,
+``sample_regs`` gave 7,070 LUT4, 32 CCU2C and 8,841 flops. The place and route figures of the ``ooc_channel_proc``
 run record (1,260 LUT4 and 810 flops for ``channel_proc``) predate both
 columns. Before the applied settings were split by channel, ``sample_regs``
 gave 4,793 LUT4 and 8,789 flops.

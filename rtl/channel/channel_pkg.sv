@@ -87,8 +87,8 @@ package channel_pkg;
   localparam int APPLIED_WIDTH = FIR_OUT_BITS;
   localparam int CHANNEL_BITS  = $clog2(CHANNELS);
 
-  // scrub sequencer: {channel one-hot, word one-hot, channel, copy, write cycle, clean}
-  localparam int SCRUB_BITS    = CHANNELS + APPLIED_WORDS + CHANNEL_BITS + 4;
+  // scrub sequencer: {word one-hot, copy}
+  localparam int SCRUB_BITS    = APPLIED_WORDS + 2;
 
   function automatic int applied_bits(input int word);
     return (word < COEF_TAPS) ? COEF_BITS : (word == COEF_TAPS) ? FIR_OUT_BITS : BASELINE_FIELD_BITS;

@@ -122,131 +122,77 @@ module sample_regs_copy
 endmodule
 
 // One copy of the scrub sequencer of the applied settings. It walks copy a,
-// then b, then c, channel by channel and word by word, two cycles a word,
-// with the drop rules of tmr_setting_bank. Channel and word are kept
-// one-hot, so the enables in the channels start at a vote of flops.
+// then b, then c, word by word, one cycle a word, and every channel bank
+// rewrites that word of that copy from its own vote in the same cycle. The
+// step waits while any field group of an apply is on the apply bus.
 (* keep_hierarchy *)
 module sample_regs_scrub_copy
-  import blm_pkg::*;
   import channel_pkg::*;
 (
   input  logic                     clk,
   input  logic                     reset,
   input  logic [1:0]               copy,
-
-  // this copy's apply strobes: threshold, coefficients, baseline
-  input  logic [2:0]               group_write,
-  input  logic [CHANNEL_BITS-1:0]  write_channel,
-  input  logic                     read,
+  input  logic                     apply,
 
   input  logic [SCRUB_BITS-1:0]    other_1,
   input  logic [SCRUB_BITS-1:0]    other_2,
   output logic [SCRUB_BITS-1:0]    state,
 
-  output logic                     scrub_write,
-  output logic [CHANNELS-1:0]      channel_select,
-  output logic [APPLIED_WORDS-1:0] word_select
+  output logic [APPLIED_WORDS-1:0] scrub_write
 );
 
-  localparam logic [SCRUB_BITS-1:0] RESET_STATE = {CHANNELS'(1), APPLIED_WORDS'(1), (CHANNEL_BITS + 4)'(0)};
+  localparam logic [SCRUB_BITS-1:0] RESET_STATE = {APPLIED_WORDS'(1), 2'd0};
 
   logic [SCRUB_BITS-1:0]    voted;
-  logic [CHANNELS-1:0]      channel_one_hot;
   logic [APPLIED_WORDS-1:0] word_one_hot;
-  logic [CHANNEL_BITS-1:0]  channel;
   logic [1:0]               target;
-  logic                     write_cycle;
-  logic                     clean;
-  logic                     write;
-  logic                     same_word;
   logic                     last_word;
-  logic [CHANNELS-1:0]      next_channel_one_hot;
   logic [APPLIED_WORDS-1:0] next_word_one_hot;
-  logic [CHANNEL_BITS-1:0]  next_channel;
   logic [1:0]               next_target;
 
   assign voted = (state & other_1) | (state & other_2) | (other_1 & other_2);
-  assign {channel_one_hot, word_one_hot, channel, target, write_cycle, clean} = voted;
+  assign {word_one_hot, target} = voted;
 
-  assign write       = |group_write;
-  assign same_word   = write_channel == channel
-                    && ((group_write[2] && word_one_hot[COEF_TAPS])
-                        || (group_write[1] && |word_one_hot[COEF_TAPS-1:0])
-                        || (group_write[0] && word_one_hot[APPLIED_WORDS-1]));
-  assign scrub_write = write_cycle && clean && !write && target == copy;
+  assign scrub_write = word_one_hot & {APPLIED_WORDS{!apply && target == copy}};
 
-  assign last_word            = word_one_hot[APPLIED_WORDS-1];
-  assign next_word_one_hot    = {word_one_hot[APPLIED_WORDS-2:0], word_one_hot[APPLIED_WORDS-1]};
-  assign next_channel_one_hot = last_word ? {channel_one_hot[CHANNELS-2:0], channel_one_hot[CHANNELS-1]}
-                                          : channel_one_hot;
-  assign next_channel         = last_word ? channel + 1'b1 : channel;
-  assign next_target          = !(last_word && channel == CHANNEL_BITS'(CHANNELS - 1)) ? target
-                              : (target == 2'd2) ? 2'd0 : target + 2'd1;
+  assign last_word         = word_one_hot[APPLIED_WORDS-1];
+  assign next_word_one_hot = {word_one_hot[APPLIED_WORDS-2:0], word_one_hot[APPLIED_WORDS-1]};
+  assign next_target       = !last_word ? target : (target == 2'd2) ? 2'd0 : target + 2'd1;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset)
-      state <= RESET_STATE;
-    else if (!write_cycle)
-      state <= {channel_one_hot, word_one_hot, channel, target, 1'b1, !read && !same_word};
-    else if (clean && !write)
-      state <= {next_channel_one_hot, next_word_one_hot, next_channel, next_target, 2'b00};
-    else
-      state <= {channel_one_hot, word_one_hot, channel, target, 2'b00};
-
-  assign channel_select = channel_one_hot;
-  assign word_select    = word_one_hot;
+    if (reset)      state <= RESET_STATE;
+    else if (apply) state <= voted;
+    else            state <= {next_word_one_hot, next_target};
 
 endmodule
 
-// The triplicated scrub sequencer, with the votes that select the word and
-// the channel for the multiplexers. A register read takes the select.
+// The triplicated scrub sequencer. Only the word strobes of each copy leave
+// it, the data stays in the banks.
 module sample_regs_scrub
-  import blm_pkg::*;
   import channel_pkg::*;
 (
   input  logic                     clk,
   input  logic [2:0]               reset,
-
-  input  logic [2:0]               group_write [3],
-  input  logic [CHANNEL_BITS-1:0]  write_channel,
-
-  input  logic                     read,
-  input  logic [2:0]               read_word,
-  input  logic [CHANNEL_BITS-1:0]  read_channel,
-
-  output logic [2:0]               scrub_write,
-  output logic [CHANNELS-1:0]      scrub_channel [3],
-  output logic [APPLIED_WORDS-1:0] scrub_word [3],
-  output logic [CHANNELS-1:0]      channel_select,
-  output logic [APPLIED_WORDS-1:0] word_select
+  input  logic                     apply,
+  output logic [APPLIED_WORDS-1:0] scrub_write [3]
 );
 
   logic [SCRUB_BITS-1:0] state [3];
 
   sample_regs_scrub_copy copy_a (
-    .clk, .reset(reset[0]), .copy(2'd0), .group_write(group_write[0]), .write_channel, .read,
-    .other_1(state[1]), .other_2(state[2]), .state(state[0]),
-    .scrub_write(scrub_write[0]), .channel_select(scrub_channel[0]), .word_select(scrub_word[0]));
+    .clk, .reset(reset[0]), .copy(2'd0), .apply, .other_1(state[1]), .other_2(state[2]), .state(state[0]),
+    .scrub_write(scrub_write[0]));
   sample_regs_scrub_copy copy_b (
-    .clk, .reset(reset[1]), .copy(2'd1), .group_write(group_write[1]), .write_channel, .read,
-    .other_1(state[0]), .other_2(state[2]), .state(state[1]),
-    .scrub_write(scrub_write[1]), .channel_select(scrub_channel[1]), .word_select(scrub_word[1]));
+    .clk, .reset(reset[1]), .copy(2'd1), .apply, .other_1(state[0]), .other_2(state[2]), .state(state[1]),
+    .scrub_write(scrub_write[1]));
   sample_regs_scrub_copy copy_c (
-    .clk, .reset(reset[2]), .copy(2'd2), .group_write(group_write[2]), .write_channel, .read,
-    .other_1(state[0]), .other_2(state[1]), .state(state[2]),
-    .scrub_write(scrub_write[2]), .channel_select(scrub_channel[2]), .word_select(scrub_word[2]));
-
-  tmr_setting_bank_decode #(.WORDS(APPLIED_WORDS)) word_decode (
-    .read, .read_word, .scrub_a(scrub_word[0]), .scrub_b(scrub_word[1]), .scrub_c(scrub_word[2]),
-    .one_hot(word_select));
-  tmr_setting_bank_decode #(.WORDS(CHANNELS)) channel_decode (
-    .read, .read_word(read_channel), .scrub_a(scrub_channel[0]), .scrub_b(scrub_channel[1]),
-    .scrub_c(scrub_channel[2]), .one_hot(channel_select));
+    .clk, .reset(reset[2]), .copy(2'd2), .apply, .other_1(state[0]), .other_2(state[1]), .state(state[2]),
+    .scrub_write(scrub_write[2]));
 
 endmodule
 
 // One copy of the applied settings of one channel. Every flop loads from the
-// copy's data bus with a clock enable per word, as in tmr_setting_bank.
+// bank's write bus with a clock enable per word.
 (* keep_hierarchy *)
 module sample_regs_channel_copy
   import blm_pkg::*;
@@ -256,17 +202,12 @@ module sample_regs_channel_copy
   input  logic [SETTINGS_BITS-1:0] data,
   input  logic [2:0]               group_write,
   input  logic                     apply_hit,
-  input  logic                     scrub_write,
-  input  logic                     scrub_channel,
-  input  logic [APPLIED_WORDS-1:0] scrub_word,
+  input  logic [APPLIED_WORDS-1:0] scrub_write,
   output logic [SETTINGS_BITS-1:0] q
 );
 
   logic [SETTINGS_BITS-1:0] value = SETTINGS_RESET;
   logic [APPLIED_WORDS-1:0] load;
-  logic                     scrub;
-
-  assign scrub = scrub_write && scrub_channel;
 
   // group 0 baseline, 1 coefficients, 2 threshold
   for (genvar w = 0; w < APPLIED_WORDS; w++) begin : g_word
@@ -274,7 +215,7 @@ module sample_regs_channel_copy
     localparam int LOW   = applied_low(w);
     localparam int BITS  = applied_bits(w);
 
-    assign load[w] = (group_write[GROUP] && apply_hit) || (scrub && scrub_word[w]);
+    assign load[w] = (group_write[GROUP] && apply_hit) || scrub_write[w];
 
     always_ff @(posedge clk)
       if (load[w]) value[LOW +: BITS] <= data[LOW +: BITS];
@@ -284,23 +225,24 @@ module sample_regs_channel_copy
 
 endmodule
 
-// The applied settings of one channel: its three copies, their vote and the
-// word multiplexer on that vote. The bank serves one channel and is placed
-// next to it, so the vote is the consumer's and only the voted set leaves
-// for the channel. The multiplexer output is zero unless the channel is
-// selected, so the channels meet in an OR.
+// The applied settings of one channel: its three copies, their vote, the
+// write bus and the word multiplexer on the vote. The bank serves one
+// channel and is placed next to it, so the vote is the consumer's and only
+// the voted set leaves for the channel. The multiplexer output is zero
+// unless the channel is selected, so the channels meet in an OR.
 module sample_regs_channel
   import blm_pkg::*;
   import channel_pkg::*;
 (
   input  logic                     clk,
 
-  input  logic [SETTINGS_BITS-1:0] data [3],
+  // apply bus, shared by every bank
+  input  logic [SETTINGS_BITS-1:0] apply_data,
+  input  logic [2:0]               apply_group,
   input  logic [2:0]               group_write [3],
   input  logic                     apply_hit,
-  input  logic [2:0]               scrub_write,
-  input  logic [2:0]               scrub_channel,
-  input  logic [APPLIED_WORDS-1:0] scrub_word [3],
+
+  input  logic [APPLIED_WORDS-1:0] scrub_write [3],
 
   input  logic                     channel_select,
   input  logic [APPLIED_WORDS-1:0] word_select,
@@ -311,20 +253,29 @@ module sample_regs_channel
 
   logic [SETTINGS_BITS-1:0] q [3];
   logic [SETTINGS_BITS-1:0] voted;
+  logic [SETTINGS_BITS-1:0] data;
 
   sample_regs_channel_copy copy_a (
-    .clk, .data(data[0]), .group_write(group_write[0]), .apply_hit, .scrub_write(scrub_write[0]),
-    .scrub_channel(scrub_channel[0]), .scrub_word(scrub_word[0]), .q(q[0]));
+    .clk, .data, .group_write(group_write[0]), .apply_hit, .scrub_write(scrub_write[0]), .q(q[0]));
   sample_regs_channel_copy copy_b (
-    .clk, .data(data[1]), .group_write(group_write[1]), .apply_hit, .scrub_write(scrub_write[1]),
-    .scrub_channel(scrub_channel[1]), .scrub_word(scrub_word[1]), .q(q[1]));
+    .clk, .data, .group_write(group_write[1]), .apply_hit, .scrub_write(scrub_write[1]), .q(q[1]));
   sample_regs_channel_copy copy_c (
-    .clk, .data(data[2]), .group_write(group_write[2]), .apply_hit, .scrub_write(scrub_write[2]),
-    .scrub_channel(scrub_channel[2]), .scrub_word(scrub_word[2]), .q(q[2]));
+    .clk, .data, .group_write(group_write[2]), .apply_hit, .scrub_write(scrub_write[2]), .q(q[2]));
 
   tmr_vote #(.WIDTH(SETTINGS_BITS)) settings_vote (.a(q[0]), .b(q[1]), .c(q[2]), .q(voted));
 
   assign settings = voted;
+
+  // write bus
+  // A field group takes the bus only on the vote of the copies' strobes, so
+  // a lone strobe upset makes its copy reload the vote and nothing else.
+  for (genvar w = 0; w < APPLIED_WORDS; w++) begin : g_bus
+    localparam int GROUP = (w < COEF_TAPS) ? 1 : (w == COEF_TAPS) ? 2 : 0;
+    localparam int LOW   = applied_low(w);
+    localparam int BITS  = applied_bits(w);
+
+    assign data[LOW +: BITS] = apply_group[GROUP] ? apply_data[LOW +: BITS] : voted[LOW +: BITS];
+  end
 
   // word multiplexer
   logic [APPLIED_WIDTH-1:0] voted_words [APPLIED_WORDS];
@@ -558,8 +509,7 @@ module sample_regs
     .voted(staged_words), .read(stage_read), .read_word(control_word), .read_data(stage_read_data),
     .q(staged));
 
-  // The apply copies the staging set copy by copy, so this vote serves only
-  // readback and scrub.
+  // readback, scrub and the apply bus
   tmr_vote #(.WIDTH(STAGE_WORDS * STAGE_WIDTH)) stage_vote (
     .a(staged[0]), .b(staged[1]), .c(staged[2]), .q(staged_voted));
 
@@ -570,72 +520,62 @@ module sample_regs
   // ==========================================================================
   // Applied settings
   // ==========================================================================
-  // Copy k of the staging set goes to copy k of the channel bank, in three
-  // field groups: the baseline fields in the cycle after the accept, the
+  // The vote of the staging set goes to the selected channel in three field
+  // groups: the baseline fields in the cycle after the accept, the
   // coefficients COEF_APPLY_DELAY and the threshold THRESHOLD_APPLY_DELAY
-  // cycles later, from the fields held in that first cycle.
-  localparam int LATER_LOW = BASELINE_FIELD_BITS;
-
-  logic [SETTINGS_BITS-1:0] staged_set [3];
-  logic [SETTINGS_BITS-1:0] apply_data [3];
-  logic [SETTINGS_BITS-1:0] applied_bus [3];
-  logic [2:0]               group_write [3];
-  logic [CHANNELS-1:0]      apply_hit;
-  logic [2:0]               scrub_write;
-  logic [CHANNELS-1:0]      scrub_channel [3];
-  logic [APPLIED_WORDS-1:0] scrub_word [3];
-  logic [CHANNELS-1:0]      channel_select;
-  logic [APPLIED_WORDS-1:0] word_select;
-  logic [APPLIED_WIDTH-1:0] selected [CHANNELS];
-  logic [APPLIED_WIDTH-1:0] applied_word;
+  // cycles later, from the fields held in that first cycle. Each copy of
+  // the bank loads on its own copy's strobe.
+  logic [LATER_FIELD_BITS-1:0] later_voted;
+  logic [SETTINGS_BITS-1:0]    apply_data;
+  logic [2:0]                  group_write [3];
+  logic [2:0]                  apply_group;
+  logic [CHANNELS-1:0]         apply_hit;
+  logic [APPLIED_WORDS-1:0]    scrub_write [3];
+  logic [CHANNELS-1:0]         channel_select;
+  logic [APPLIED_WORDS-1:0]    word_select;
+  logic [APPLIED_WIDTH-1:0]    selected [CHANNELS];
+  logic [APPLIED_WIDTH-1:0]    applied_word;
 
   for (genvar k = 0; k < 3; k++) begin : g_staged_set
-    assign staged_set[k] = {staged[k][0*STAGE_WIDTH +: COEF_BITS], staged[k][1*STAGE_WIDTH +: COEF_BITS],
-                            staged[k][2*STAGE_WIDTH +: COEF_BITS], staged[k][3*STAGE_WIDTH +: COEF_BITS],
-                            staged[k][4*STAGE_WIDTH +: COEF_BITS], staged[k][5*STAGE_WIDTH +: COEF_BITS],
-                            staged[k][6*STAGE_WIDTH +: FIR_OUT_BITS], staged[k][7*STAGE_WIDTH +: HOLD_BITS],
-                            staged[k][8*STAGE_WIDTH +: SHIFT_BITS]};
-
-    assign staged_later[k] = staged_set[k][SETTINGS_BITS-1:LATER_LOW];
-    assign apply_data[k]   = {held_later[k], staged_set[k][LATER_LOW-1:0]};
+    assign staged_later[k] = {staged[k][0*STAGE_WIDTH +: COEF_BITS], staged[k][1*STAGE_WIDTH +: COEF_BITS],
+                              staged[k][2*STAGE_WIDTH +: COEF_BITS], staged[k][3*STAGE_WIDTH +: COEF_BITS],
+                              staged[k][4*STAGE_WIDTH +: COEF_BITS], staged[k][5*STAGE_WIDTH +: COEF_BITS],
+                              staged[k][6*STAGE_WIDTH +: FIR_OUT_BITS]};
     assign group_write[k]  = {threshold_write[k], coefficient_write[k], apply_write[k]};
-
-    // One data bus per copy serves every channel, so the choice between the
-    // applied fields and the scrub word is made once and not at every stored
-    // bit. It carries a field group in its apply cycle, the scrub word
-    // otherwise.
-    for (genvar w = 0; w < APPLIED_WORDS; w++) begin : g_word
-      localparam int GROUP = (w < COEF_TAPS) ? 1 : (w == COEF_TAPS) ? 2 : 0;
-      assign applied_bus[k][applied_low(w) +: applied_bits(w)] =
-        group_write[k][GROUP] ? apply_data[k][applied_low(w) +: applied_bits(w)]
-                              : applied_word[applied_bits(w)-1:0];
-    end
   end
+
+  // apply bus
+  tmr_vote #(.WIDTH(LATER_FIELD_BITS)) later_vote (
+    .a(held_later[0]), .b(held_later[1]), .c(held_later[2]), .q(later_voted));
+  tmr_vote #(.WIDTH(3)) group_vote (
+    .a(group_write[0]), .b(group_write[1]), .c(group_write[2]), .q(apply_group));
+
+  assign apply_data = {later_voted, staged_voted[7*STAGE_WIDTH +: HOLD_BITS],
+                       staged_voted[8*STAGE_WIDTH +: SHIFT_BITS]};
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_apply_hit
     assign apply_hit[ch] = apply_channel == CHANNEL_BITS'(ch);
   end
 
-  sample_regs_scrub applied_scrub (
-    .clk, .reset, .group_write, .write_channel(apply_channel), .read(applied_read),
-    .read_word(request_index[2:0]), .read_channel(request_index[6:3]), .scrub_write, .scrub_channel,
-    .scrub_word, .channel_select, .word_select);
+  sample_regs_scrub applied_scrub (.clk, .reset, .apply(|apply_group), .scrub_write);
+
+  // read select
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel_select
+    assign channel_select[ch] = applied_read && request_index[6:3] == CHANNEL_BITS'(ch);
+  end
+
+  for (genvar w = 0; w < APPLIED_WORDS; w++) begin : g_word_select
+    assign word_select[w] = request_index[2:0] == 3'(w);
+  end
 
   // one bank per channel, placed with its channel
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
-    logic [2:0] scrub_here;
-
-    for (genvar k = 0; k < 3; k++) begin : g_copy
-      assign scrub_here[k] = scrub_channel[k][ch];
-    end
-
     sample_regs_channel bank (
-      .clk, .data(applied_bus), .group_write, .apply_hit(apply_hit[ch]), .scrub_write,
-      .scrub_channel(scrub_here), .scrub_word, .channel_select(channel_select[ch]), .word_select,
-      .settings(settings[ch]), .selected(selected[ch]));
+      .clk, .apply_data, .apply_group, .group_write, .apply_hit(apply_hit[ch]), .scrub_write,
+      .channel_select(channel_select[ch]), .word_select, .settings(settings[ch]), .selected(selected[ch]));
   end
 
-  // The register read and the scrub word meet here, one word of one channel.
+  // The register read meets here, one word of one channel.
   always_comb begin
     applied_word = '0;
     for (int ch = 0; ch < CHANNELS; ch++)

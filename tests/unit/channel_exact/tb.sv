@@ -28,17 +28,18 @@ module tb;
   // Settings bank
   // ==========================================================================
   // The three copies of a case, one of them possibly corrupted, are loaded
-  // into the bank flops, and the channel takes the bank's vote.
-  logic [SETTINGS_BITS-1:0] bank_data [3];
+  // into the bank flops one copy a cycle, and the channel takes the bank's
+  // vote.
+  logic [SETTINGS_BITS-1:0] bank_data;
+  logic [2:0]               bank_group = 3'b000;
   logic [2:0]               bank_write [3] = '{3'b000, 3'b000, 3'b000};
   logic                     bank_hit = 1'b0;
   logic [APPLIED_WORDS-1:0] no_word [3] = '{'0, '0, '0};
   logic [APPLIED_WIDTH-1:0] selected;
 
   sample_regs_channel bank (
-    .clk, .data(bank_data), .group_write(bank_write), .apply_hit(bank_hit), .scrub_write(3'b000),
-    .scrub_channel(3'b000), .scrub_word(no_word), .channel_select(1'b0), .word_select('0), .settings,
-    .selected);
+    .clk, .apply_data(bank_data), .apply_group(bank_group), .group_write(bank_write), .apply_hit(bank_hit),
+    .scrub_write(no_word), .channel_select(1'b0), .word_select('0), .settings, .selected);
 
   channel_proc dut (.*);
 
@@ -92,10 +93,15 @@ module tb;
     logic [BASELINE_BITS-1:0] baseline_voted;
     if (!$value$plusargs("vectors=%s", directory)) $fatal(1, "+vectors=DIR missing");
     load(directory);
-    for (int k = 0; k < 3; k++) bank_data[k] = settings_file[k];
-    bank_write = '{3'b111, 3'b111, 3'b111};
+    bank_group = 3'b111;
     bank_hit   = 1'b1;
-    @(negedge clk);
+    for (int k = 0; k < 3; k++) begin
+      bank_data     = settings_file[k];
+      bank_write    = '{3'b000, 3'b000, 3'b000};
+      bank_write[k] = 3'b111;
+      @(negedge clk);
+    end
+    bank_group = 3'b000;
     bank_write = '{3'b000, 3'b000, 3'b000};
     bank_hit   = 1'b0;
     if (bank.copy_a.value != settings_file[0] || bank.copy_b.value != settings_file[1]

@@ -179,7 +179,7 @@ module tb;
   // channel holds its applied settings in a bank of its own, upset from its
   // own block below.
   localparam int COEF_LOW   = BASELINE_FIELD_BITS + FIR_OUT_BITS;
-  localparam int SCRUB_PASS = 3 * CHANNELS * APPLIED_WORDS * 2;
+  localparam int SCRUB_PASS = 3 * APPLIED_WORDS;
 
   logic [STAGE_WORDS*20-1:0] stage_a, stage_b, stage_c;
   logic [2*CHANNELS-1:0]     mask_a, mask_c;
@@ -380,15 +380,14 @@ module tb;
     expect_channel("applied kept", 9, second_set);
     write("apply after reset", 3'd0, APPLY, 32'd9, OP_REFUSED);
 
-    // APPLY against the scrubber: the three field groups land in every
-    // select and write cycle of every word of channels 4 to 6, in every copy
-    for (int offset = 0; offset < 144; offset++) begin
+    // APPLY against the scrubber: the three field groups land on every word
+    // of every copy while it is scrubbed, in every bank at once
+    for (int offset = 0; offset < 2 * SCRUB_PASS; offset++) begin
       new_words(100 + offset);
       stage(3'd1, 0, 8);
-      while (dut.applied_scrub.copy_a.state[7:0] != {4'd3, 2'(offset % 3), 2'b00}
-             || !dut.applied_scrub.copy_a.state[8])
+      while (dut.applied_scrub.copy_a.state != {APPLIED_WORDS'(1), 2'd0})
         @(negedge clk);
-      repeat (offset / 3) @(negedge clk);
+      repeat (offset) @(negedge clk);
       immediate = 1'b1;
       write("apply against the scrub", 3'd1, APPLY, 32'd5, OP_OK);
       repeat (16) @(negedge clk);
