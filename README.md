@@ -47,9 +47,9 @@ Other targets:
 ## Status
 
 This section is rewritten with every landing. Figures name the commit and run
-they come from. `make test` on a clean clone of commit da79aff, run as CI runs
-it, gave 63 passed and 3 failed, the three failures being the known misses
-listed below, in 16.5 minutes on this machine.
+they come from. `make test` at commit fb910c3, in a separate checkout on this
+machine, gave 67 passed and 1 failed, the failure being the known miss
+`top/protocol_reload` listed below.
 
 ### Met
 
@@ -59,16 +59,20 @@ listed below, in 16.5 minutes on this machine.
 | Sample path end to end at full width | 16 channels, 14-bit samples, 80 MS/s, one event of 16 x 2,048 samples equal to the C++ model byte for byte | `top/smoke` |
 | Pin-to-permit latency | 210.5 ns from the ADC pins with a unit tap (17 `sample_clk` cycles budgeted), against 800 ns, the same count across data phases and resets | `top/smoke`, `top/latency`, `unit/capture_latency` |
 | Permit with `sample_clk` stopped | permit low within about 0.3 us | `top/clock_stop`, `unit/permit_clock` |
-| Three copies of every protected block survive synthesis | 129 protected blocks, 19,182 protected flops in the linked netlist | `make copies` at commit d2657a5 |
+| Domain resets | each domain reset alone in traffic, an access in the first cycle after it, no phase alarm from an ADC reset, permit dropped and re-armed around a `ctrl_clk` reset | `top/domain_resets` |
+| Register protocol | every Murphi counterexample replayed, a 65-operation request answered with status 3 | `top/protocol`, `unit/net_longrequest` |
+| Channel apply | every sample meets one whole set of settings at any cycle offset of an apply | `unit/channel_applymix` |
+| Three copies of every protected block survive synthesis | 145 protected blocks, 19,836 protected flops in the linked netlist | `make copies` at commit fb910c3 |
 | Protocol models | both Murphi models pass; every planted-bug variant fails | `make model`, runs/model.md |
-| LUT use of the built units | 59,687 LUT4 sites (47,785 LUT4 and 5,951 CCU2C), 71.4% of 83,640; 43,711 flops, 109 DP16KD, 96 MULT18X18D | `make synth` at commit d2657a5 |
+| Every clock on a global line | 14 clocks, the 8 that reach block RAM or a DCSC on lines 0 to 7 | `scripts/check_globals.py`, runs/2026-12-21-full-pnr-2.md |
+| Placement with the three regions | every copy cell in its stripe after the repair step, copies at least 2 rows apart | `unit/regions_place`, runs/2026-12-21-full-pnr-2.md |
 
 ### Open
 
 | Item | State |
 |---|---|
-| LUT budget with the unbuilt units | 82% projected against the 80% limit once the recorder and boot control are added (Specification, section 4.5) |
-| Place and route of the whole image | see "Place and route" below |
+| Place and route of the whole image | placed with and without the regions on every run; no route converges (see "Place and route" below) |
+| LUT use | 62,729 LUT4 sites (50,823 LUT4 and 5,953 CCU2C), 75.0% of 83,640, at commit fb910c3; 65,533 TRELLIS_COMB after packing (78%); 44,801 flops, 109 DP16KD, 96 MULT18X18D. The requirements' unit table totals 50,000; projected over the 80% limit once the recorder and boot control are added (Specification, section 4.5) |
 | Post-mortem recorder and SDRAM controller | not built; pins held idle (`sdram_cs_n` high, data tri-stated) |
 | Flash, trial boot, golden fallback, reload, SEDGA | not built; `flash_csn` high, `reload_n` high, boot count tied to 0 |
 | Automatic switch to the local oscillator on reference loss | not built; the host selects the reference |
@@ -84,34 +88,55 @@ was run once with a planted wrong expectation (`PLANT=1` or `+plant`) and
 failed. The Murphi models (`make model`) were checked before the slot
 controller and the protocol engine were written, and their counterexamples
 are replayed from `tests/cases/`. The fault-injection run (`make faultinj`,
-runs/fault_injection.md) flipped each of the 19,182 protected flops of the
-netlist once during traffic, and every flip was masked; the short form flips
-300 of them in `make test`. The planted-fault table `tests/faults/faults.csv`
-holds eight drawn faults: five are caught (two in the permit RTL, one in the
-pin table, two in the synthesis flow), and three are listed as equivalent with
-the reason in the table.
+runs/fault_injection.md) flipped each of the 19,836 protected flops of the
+netlist of commit fb910c3 once during traffic, and every flip was masked; the
+short form flips 300 of them in `make test`. The planted-fault
+table `tests/faults/faults.csv` holds eight drawn faults: five are caught (two
+in the permit RTL, one in the pin table, two in the synthesis flow), and three
+are listed as equivalent with the reason in the table.
 
 ### Place and route
 
-The first full place and route (runs/2026-12-21-first-full-pnr.md, netlist of
-commit d2657a5) packs into 75% of the LUT sites, but with the region script
-the placer's refinement stalls in its first iteration on all four seeds and
-with both placers, so no seed has been routed with the regions yet. Without
-the regions the same netlist places in 16 minutes, and its estimate after
-placement misses `sample_clk` (54 MHz), `ctrl_clk`, `eth_tx_clk`,
-`eth_rx_clk` and `adc_a_sclk`. No clock is met on the full device yet, and
-hold, the routed crossing delays and the bitstream are not checked.
+runs/2026-12-21-full-pnr-2.md records the full runs of this landing. Every
+clock now reaches its global line, the one-stripe regions place without the
+earlier stall, and the stray copy cells are moved back before routing. No
+route converges yet. The congestion map put most of the overuse on the
+channel settings, which were restructured into one bank per channel, voted in
+place and fed by one voted bus. Without the regions, router2's overuse then
+fell to 6,909 wires at iteration 15 (from about 33,000 before the change) and
+grew again after it; with the regions it stayed above 100,000 on the netlist
+before the last change. No clock figure, hold, crossing delay or bitstream of
+a routed design exists yet; the estimates after placement miss `sample_clk`
+(49 to 62 MHz against 80), `eth_tx_clk` and the ADC divided clocks.
 
 ## Known issues
 
-- The region-constrained placement stalls (see above); the floorplan of
-  interleaved stripes is not yet shown to place.
+- The full design does not route with nextpnr-ecp5 0.11. Without the
+  regions router2's overuse reaches 6,909 wires and then grows; with the
+  regions it stayed above 100,000 (runs/2026-12-21-full-pnr-2.md), so the
+  regions roughly triple the routing demand of the copies' wiring. The design is about 22% over the LUT total of
+  the requirements' unit table, mostly in the ADC captures (about 5,500 LUT4
+  each against 2,250) and the network unit.
+- nextpnr leaves about 1,000 copy cells outside their stripe on every full
+  placement; `scripts/region_repair.py` moves them back before routing, and
+  the move is checked, but it is a repair after the placer, not a placer
+  guarantee.
+- A channel multiplier can be placed far from its filter registers; windows
+  of DSP sites per channel made the static placer fail to legalise, so no
+  constraint holds them yet.
 - No clock meets its target on the full device. Out of context every unit
   meets its clock except the ADC capture's `adc_x_sclk` (166 to 175 MHz
   against a 187 MHz goal, limited by register reads through the host setting
   bank's multiplexer, whose word is decoded in the cycle of the read).
-- The LUT budget is projected at 82% with the recorder and boot control,
-  against the 80% limit (Specification, section 4.5).
+- The LUT budget is projected over the 80% limit once the recorder and boot
+  control are added (Specification, section 4.5).
+- Only eight global lines can reach block RAM clock pins, and eight clocks
+  use them, four of them the DCSC inputs; the recorder's FIFO clock will need
+  a ninth (Clock Generation, section 5).
+- The two over flags of a channel share one threshold vote, so a
+  configuration upset in that vote reaches both until the next reload.
+- Back-to-back event datagrams leave 16 idle bytes between them rather than
+  12, so an event takes about 576.5 us on the wire rather than 574.5 us.
 - The clock monitor finds a stopped `sample_clk` in about 0.3 us, but a 1%
   frequency error only in 51.2 us, against the 1 us of the plan.
 - The boot count is tied to 0 until the flash boot control exists, so a

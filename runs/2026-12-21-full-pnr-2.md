@@ -136,9 +136,76 @@ baseline accumulator copies sit in the lower band's stripes, 15 rows apart.
 | b7dbfa5, 175cdd8 | multiplier windows of eight DSP sites per channel |
 | fbfd337 | every signal between the network unit and the builder launched from a flop |
 
+## Settings restructured, second series
+
+The congestion map pointed at the channel settings, so `sample_regs` was
+restructured twice and placed again. Commit b60b787 gives every channel its
+own applied bank (runs F to H use commit d2c44f7, which also moves
+`sample_regs` to the lower band). Commit 9ca1114 votes each bank in place and
+sends one voted set to its channel, 2,368 settings nets instead of 9,472, and
+commit ce1c3bd (runs I to K) drops the multiplier windows, which had made the
+static placer fail to legalise the multipliers (22.9% multiplier overlap held
+for over 3,000 iterations in run G, with windows of eight sites), and moves
+the capture buffers and timing unit to the upper band. Runs I2 and J2 add an
+experimental box per channel for its datapath and bank cells (not
+committed).
+
+| Run | Netlist | Regions | Seed | Overused wires by iteration (1, 2, 3, 4, 5, last) |
+|---|---|---|---|---|
+| F | d2c44f7 | none | 1 | 101,403, 67,567, 48,438, 37,963, 33,928, 33,730 at 8 |
+| H | d2c44f7 | bands, repair | 1 | 138,476, 120,624, 111,410, 112,507 at 4 |
+| I | ce1c3bd | none | 1 | 102,018, 67,588, 48,346, 39,269, 34,609, 39,205 at 11 |
+| J | ce1c3bd | bands, repair | 1 | 135,781, 112,349, 100,593, 99,802 at 4 |
+| K | ce1c3bd | bands, repair | 2 | 134,789, 112,915, 103,475 at 3 |
+| I2 | ce1c3bd | channel boxes only | 1 | 102,446, 69,456, 50,338, 41,301, 36,807 at 5 |
+
+Run I's overuse fell to 33,216 at iteration 7 and then grew for four
+iterations. Its congestion map moved the overuse to the broadcast bus that
+feeds the 16 banks (`registers.applied_bus`, 13,387 of 76,282 at iteration
+5), the banks (9,570) and the voted settings to the channels (10,317), with
+the channel processors' own nets first (22,899). The channel boxes of run I2
+spread the channels over the device but left the total unchanged, with the
+bus first (14,031 of 80,216). With the bands, repair moved 884 to 1,154 stray
+copy cells back on these runs, and the overuse stayed near 100,000.
+
+Estimates after placement of runs I to K, in MHz:
+
+| Run | `sample_clk` | `ctrl_clk` | `eth_tx_clk` | `eth_rx_clk` | `adc_a_sclk` | `adc_b_sclk` | `sdram_clk` |
+|---|---|---|---|---|---|---|---|
+| I | 60.2 | 71.1 | 82.9 | 123.2 | 73.0 | 112.1 | 178.9 |
+| J | 52.9 | 55.2 | 76.2 | 117.8 | 81.5 | 79.9 | 127.8 |
+| K | 49.4 | 61.6 | 80.4 | 108.3 | 70.2 | 86.3 | 149.1 |
+
+## One voted bus, scrub in place
+
+Commit fb910c3 feeds the 16 banks from one voted 148-bit bus and lets each
+bank rewrite its copies from its own vote, so neither the three buses nor
+the scrub loop cross the device any more (+1,800 LUT4). Run L places it
+without regions, run L2 with the experimental channel boxes:
+
+| Run | Overused wires at iterations 1, 3, 5, 10, 15 | Lowest | Last |
+|---|---|---|---|
+| L | 96,630, 39,242, 19,189, 8,941, 6,909 | 6,909 at 15 | 15,738 at 27 |
+| L2 | 94,755, 38,038, 19,453, 8,578, 6,535 | 6,492 at 16 | 10,996 at 27 |
+
+The overuse fell to a fifth of the earlier runs' level and then, from about
+iteration 16, grew again on both runs, so neither finished. At the lowest
+iteration of run L, the channel processors' own nets carry 4,848 of 13,986
+congestion counts, the banks 1,737 and the voted settings to the channels
+1,715; the capture unit of ADC B is next (gearbox 653, aligner 613). The
+congestion sits in the middle of the lower half of the device, where the
+placer gathers the channel processors. The boxes of run L2 spread the
+channels and lower the channel share to 2,818 of 13,126 but leave the total
+about the same.
+
+Estimates after placement of run L, in MHz: `sample_clk` 62.2, `ctrl_clk`
+54.3, `eth_tx_clk` 78.8, `eth_rx_clk` 140.4, `adc_a_sclk` 63.0, `adc_b_sclk`
+134.5, `sdram_clk` 217.2.
+
 ## Not checked
 
 No run finished routing, so the routed clock figures, hold, the routed
 crossing delays, the placement of a routed design and the bitstream are not
-checked. The runs were stopped once their overuse had stayed level for
-three iterations.
+checked. The runs were stopped once their overuse had stayed level or grown
+for three iterations. The estimates after placement come from nextpnr's
+delay model before routing and are only a ranking of the clocks.

@@ -126,3 +126,31 @@ The full run was not made on the `build/synth` netlist. Its netlist matches
 the RTL of the working tree on top of commit 16aa466 at the time of the run,
 not later changes. The CI form needs the netlist of `make synth`, and fails
 when a unit test starts before the synthesis stage has written it.
+
+## Rerun at commit fb910c3
+
+`make faultinj` was run again in a separate checkout of commit fb910c3, on
+the netlist that `make test` had just linked there, after the channel
+settings, the setting bank and the network-to-builder interface changed. It
+flipped each of the 19,836 protected flops once during traffic, and every
+flip was masked. Both planted flips were caught, the three controls passed,
+and the run took 361 s with 15 flip processes.
+
+| Unit | Flops | Name | Merged | Group | Unmapped | Injections | Masked | Not masked |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| beam_permit | 210 | 156 | 0 | 54 | 0 | 210 | 210 | 0 |
+| buffers | 543 | 543 | 0 | 0 | 0 | 543 | 543 | 0 |
+| builder | 891 | 837 | 54 | 0 | 0 | 891 | 891 | 0 |
+| capture_a | 1,881 | 1,878 | 3 | 0 | 0 | 1,881 | 1,881 | 0 |
+| capture_b | 1,881 | 1,878 | 3 | 0 | 0 | 1,881 | 1,881 | 0 |
+| control | 1,815 | 1,815 | 0 | 0 | 0 | 1,815 | 1,815 | 0 |
+| g_channel | 1,440 | 1,440 | 0 | 0 | 0 | 1,440 | 1,440 | 0 |
+| network | 1,749 | 1,731 | 18 | 0 | 0 | 1,749 | 1,749 | 0 |
+| registers | 8,259 | 8,247 | 0 | 12 | 0 | 8,259 | 8,259 | 0 |
+| timing_unit | 1,167 | 1,167 | 0 | 0 | 0 | 1,167 | 1,167 | 0 |
+| total | 19,836 | 19,692 | 78 | 66 | 0 | 19,836 | 19,836 | 0 |
+| control flips | - | - | - | - | - | 3 | 3 | - |
+| planted flips | - | - | - | - | - | 2 | - | 2 |
+
+The mapping reported 714 register bits inside copies with no flop in the
+netlist, which synthesis removed as constant or unused, and no unmapped flop.
