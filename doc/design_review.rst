@@ -12,7 +12,7 @@ finding below has its failing case. The findings were fixed in the plan before
 the design work, and each fix is checked by the test or run named in its row. A
 second review raised the cases S1 to S6, which are handled in the same way.
 The budget case S5 is still open, and the fix of S6 is not built. The cases D1
-to D5 were found later by tests and place-and-route runs, not by a review, and
+to D6 were found later by tests and place-and-route runs, not by a review, and
 are listed in the same way. A name marked
 "planned" is a test that does not exist yet. Tests are named as ``make test``
 reports them: ``unit/NAME`` for ``tests/unit/NAME/run`` and ``top/NAME`` for a
@@ -268,3 +268,16 @@ are named by their target.
        moves stray copy cells back (Floorplan, sections 1, 4 and 5).
      - ``unit/regions_place`` (fails without the repair step),
        ``check_regions.py`` in ``make pnr``
+   * - D6
+     - The applied settings of all channels in one triplicated block, sent in
+       three copies to the channels' consumer votes and voted back, and fed by
+       three broadcast buses with a scrub loop across the device, held most of
+       the routing overuse of every full run.
+     - major
+     - One bank per channel, voted in the bank and placed by its channel, fed
+       by one voted bus and scrubbed in place (Channel Processor and Sample
+       Registers, section 7.5). This moves the consumer vote of the
+       architecture into the per-channel bank.
+     - runs/2026-12-21-full-pnr-2.md (overuse without regions from about
+       33,000 to 6,909 wires), ``unit/channel_staging``,
+       ``unit/channel_applymix``, ``make faultinj``
