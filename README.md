@@ -47,9 +47,10 @@ Other targets:
 ## Status
 
 This section is rewritten with every landing. Figures name the commit and run
-they come from. `make test` at commit fb910c3, in a separate checkout on this
-machine, gave 67 passed and 1 failed, the failure being the known miss
-`top/protocol_reload` listed below.
+they come from. `.ci/run` on a clean clone of commit cb155b9, with an empty
+home, gave 67 passed and 1 failed in 11.9 minutes on this machine, the
+failure being the known miss `top/protocol_reload` listed below. Later
+commits of this landing change documents only.
 
 ### Met
 
