@@ -105,27 +105,26 @@ INPUTS = {
 
 # Units whose RTL exists, from the statistics of python3 flow/synth_units.py
 # (build/synth/units/<module>.stat: read_slang --best-effort-hierarchy,
-# synth_ecp5 -nowidelut), run on commit e5283d2 with the network and ADC
-# capture units as in the working tree. Every figure is per instance. Refresh
+# synth_ecp5 -nowidelut), run on commit fb910c3. Every figure is per instance. Refresh
 # the rows with --synthesis.
 #   instances, LUT4, CCU2C, flops, EBR, MULT18, LUT4 and CCU2C of copy a,
 #   flops of copy a
 SYNTHESIZED = {
-    "adc_capture":     (2,   5096,  193,  3916,  0, 0, 1018,  600),
-    "channel_proc":    (16,   774,  243,   810,  0, 6,   62,   30),
-    "sample_regs":     (1,   4023,   32,  8153,  0, 0,  442, 2603),
-    "permit":          (1,    463,   57,   210,  0, 0,  191,   70),
-    "timing_trigger":  (1,   2904,  290,  1965,  1, 0,  760,  384),
-    "capture_buffers": (1,   5100,  193,  2589, 96, 0,  572,  181),
-    "event_builder":   (1,   2848,  242,  1723,  4, 0,  754,  296),
-    "net":             (1,   5454,  613,  4720,  6, 0,  720,  571),
-    "control_top":     (1,   4229,  253,  3511,  2, 0,  878,  605),
-    "clock_gen":       (1,      1,    0,     0,  0, 0,    0,    0),
+    "adc_capture":     (2,  5236,   193,  3997,     0,     0,  1036,   627),
+    "channel_proc":    (16,   634,   243,   827,     0,     6,    62,    30),
+    "sample_regs":     (1,  8925,    32,  8775,     0,     0,   408,  2753),
+    "permit":          (1,   463,    57,   210,     0,     0,   191,    70),
+    "timing_trigger":  (1,  2935,   290,  1980,     1,     0,   769,   389),
+    "capture_buffers": (1,  5110,   193,  2589,    96,     0,   571,   181),
+    "event_builder":   (1,  2858,   244,  1718,     4,     0,   756,   297),
+    "net":             (1,  5637,   610,  4791,     6,     0,   774,   583),
+    "control_top":     (1,  4234,   253,  3511,     2,     0,   880,   605),
+    "clock_gen":       (1,     1,     0,     0,     0,     0,     0,     0),
 }
 
 # The whole linked blm_top of the same run (build/synth/utilization.txt):
 # LUT4, CCU2C, flops, EBR, MULT18
-LINKED = (47642, 5954, 43664, 109, 96)
+LINKED = (50823, 5953, 44801, 109, 96)
 
 # Units that are still being reduced; their figures are the current ones.
 IN_PROGRESS = ("adc_capture", "net")

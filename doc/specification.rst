@@ -633,8 +633,7 @@ is 32.576 ms. The count is limited to 32 ms in hardware (R10), which keeps
 -------------
 
 The resource figures are those of the latest synthesis of each unit, by
-``python3 flow/synth_units.py`` on commit ``e5283d2`` with the working tree of
-the network and ADC capture units as they stood. Each unit is synthesized alone
+``python3 flow/synth_units.py`` on commit ``fb910c3``. Each unit is synthesized alone
 (``read_slang --best-effort-hierarchy`` and ``synth_ecp5 -nowidelut``) with all
 three copies of its protected blocks, and the units are linked into
 ``blm_top``. A CCU2C counts as two LUT4. The network and ADC capture units are
@@ -663,22 +662,22 @@ following table, in LUT4 and flops for all their instances.
    * - ``adc_capture``
      - 2
      - current
-     - 10,964
-     - 7,832
+     - 11,244
+     - 7,994
      - 0
      - 0
    * - ``channel_proc``
      - 16
      - synthesized
-     - 20,160
-     - 12,960
+     - 17,920
+     - 13,232
      - 0
      - 96
    * - ``sample_regs``
      - 1
      - synthesized
-     - 4,087
-     - 8,153
+     - 8,989
+     - 8,775
      - 0
      - 0
    * - ``permit``
@@ -691,35 +690,35 @@ following table, in LUT4 and flops for all their instances.
    * - ``timing_trigger``
      - 1
      - synthesized
-     - 3,484
-     - 1,965
+     - 3,515
+     - 1,980
      - 1
      - 0
    * - ``capture_buffers``
      - 1
      - synthesized
-     - 5,486
+     - 5,496
      - 2,589
      - 96
      - 0
    * - ``event_builder``
      - 1
      - synthesized
-     - 3,332
-     - 1,723
+     - 3,346
+     - 1,718
      - 4
      - 0
    * - ``net``
      - 1
      - current
-     - 6,680
-     - 4,720
+     - 6,857
+     - 4,791
      - 6
      - 0
    * - ``control_top``
      - 1
      - synthesized
-     - 4,735
+     - 4,740
      - 3,511
      - 2
      - 0
@@ -745,20 +744,24 @@ following table, in LUT4 and flops for all their instances.
      - 0
      - 0
 
-The linked image takes 59,550 LUT4, which is 71.2% of the device's 83,640
-LUT4, with 44 LUT4 of top level glue, 43,664 flops and 109 of 208 EBR. With
+The linked image takes 62,729 LUT4, which is 75.0% of the device's 83,640
+LUT4, with 44 LUT4 of top level glue, 44,801 flops and 109 of 208 EBR. With
 the 9,104 LUT4 estimated for the parts without RTL the projected image needs
-68,654 LUT4 (82.1%), which is 1,742 LUT4 over the target of 66,912 LUT4 (80%).
+71,833 LUT4 (85.9%), which is 4,921 LUT4 over the target of 66,912 LUT4 (80%).
 The target is missed and is listed as an open issue. The largest departures
-from the requirements' unit figures are the two ADC captures, at 10,964 LUT4
-against 4,500, and the channel processors with ``sample_regs``, at 24,247
-against 22,400. The network unit measures 6,680 LUT4 against the 4,000 that
+from the requirements' unit figures are the two ADC captures, at 11,244 LUT4
+against 4,500, and the channel processors with ``sample_regs``, at 26,909
+against 22,400. ``sample_regs`` grew by about 4,900 LUT4 since the last
+figures, for the apply timing of the field groups and for the per-channel
+banks, voted and scrubbed in place, that the routing needed (Channel
+Processor and Sample Registers, sections 7.5 and 7.6). The consumer votes
+moved there from the channel processors, which shrank by 2,240 LUT4. The network unit measures 6,857 LUT4 against the 4,000 that
 the requirements give to the MAC, UDP/IP and the register protocol together,
 and the protocol engine now sits in ``control_top``.
 
-The other resources fit. The projected image has 45,500 flops (54.4%), 115 of
+The other resources fit. The projected image has 46,637 flops (55.8%), 115 of
 208 EBR and 96 of 156 MULT18X18D. One copy of every protected block takes
-9,713 LUT4 with the estimates and 6,390 flops as synthesized, which is 38% of
+9,781 LUT4 with the estimates and 6,612 flops as synthesized, which is 38% of
 the 25,584 LUT4 of the smallest stripe region in the Floorplan.
 
 4.6 Sample clock monitor
