@@ -73,7 +73,7 @@ commits of this landing change documents only.
 | Item | State |
 |---|---|
 | Place and route of the whole image | placed with and without the regions on every run; no route converges (see "Place and route" below) |
-| LUT use | 62,729 LUT4 sites (50,823 LUT4 and 5,953 CCU2C), 75.0% of 83,640, at commit fb910c3; 65,533 TRELLIS_COMB after packing (78%); 44,801 flops, 109 DP16KD, 96 MULT18X18D. The requirements' unit table totals 50,000; projected over the 80% limit once the recorder and boot control are added (Specification, section 4.5) |
+| LUT use | 62,729 LUT4 sites (50,823 LUT4 and 5,953 CCU2C), 75.0% of 83,640, at commit fb910c3; 65,533 TRELLIS_COMB after packing (78%); 44,801 flops, 109 DP16KD, 96 MULT18X18D. The requirements' unit table totals 50,000; 71,833 LUT4 (85.9%) projected with the recorder and boot control, against the 80% limit (Specification, section 4.5) |
 | Post-mortem recorder and SDRAM controller | not built; pins held idle (`sdram_cs_n` high, data tri-stated) |
 | Flash, trial boot, golden fallback, reload, SEDGA | not built; `flash_csn` high, `reload_n` high, boot count tied to 0 |
 | Automatic switch to the local oscillator on reference loss | not built; the host selects the reference |
@@ -129,8 +129,8 @@ a routed design exists yet; the estimates after placement miss `sample_clk`
   meets its clock except the ADC capture's `adc_x_sclk` (166 to 175 MHz
   against a 187 MHz goal, limited by register reads through the host setting
   bank's multiplexer, whose word is decoded in the cycle of the read).
-- The LUT budget is projected over the 80% limit once the recorder and boot
-  control are added (Specification, section 4.5).
+- The LUT budget is projected at 85.9% with the recorder and boot control,
+  against the 80% limit (Specification, section 4.5).
 - Only eight global lines can reach block RAM clock pins, and eight clocks
   use them, four of them the DCSC inputs; the recorder's FIFO clock will need
   a ninth (Clock Generation, section 5).
