@@ -66,7 +66,7 @@ commits of this landing change documents only.
 | Three copies of every protected block survive synthesis | 145 protected blocks, 19,836 protected flops in the linked netlist | `make copies` at commit fb910c3 |
 | Protocol models | both Murphi models pass; every planted-bug variant fails | `make model`, runs/model.md |
 | Every clock on a global line | 14 clocks, the 8 that reach block RAM or a DCSC on lines 0 to 7 | `scripts/check_globals.py`, runs/2026-12-21-full-pnr-2.md |
-| Placement with the three regions | every copy cell in its stripe after the repair step, copies at least 2 rows apart | `unit/regions_place`, runs/2026-12-21-full-pnr-2.md |
+| Placement with the three regions | runs J and K of commit ce1c3bd: the repair step moved 1,092 and 1,154 stray copy cells back, after which none is outside its stripe and no two copies are closer than 2 rows | `check_regions.py` on the written placements, `unit/regions_place`, runs/2026-12-21-full-pnr-2.md |
 
 ### Open
 
@@ -115,9 +115,10 @@ a routed design exists yet; the estimates after placement miss `sample_clk`
 - The full design does not route with nextpnr-ecp5 0.11. Without the
   regions router2's overuse reaches 6,909 wires and then grows; with the
   regions it stayed above 100,000 (runs/2026-12-21-full-pnr-2.md), so the
-  regions roughly triple the routing demand of the copies' wiring. The design is about 22% over the LUT total of
-  the requirements' unit table, mostly in the ADC captures (about 5,500 LUT4
-  each against 2,250) and the network unit.
+  regions roughly triple the routing demand of the copies' wiring. The
+  design is about 25% over the LUT total of the requirements' unit table,
+  mostly in the ADC captures (about 5,600 LUT4 each against 2,250),
+  `sample_regs` and the network unit.
 - nextpnr leaves about 1,000 copy cells outside their stripe on every full
   placement; `scripts/region_repair.py` moves them back before routing, and
   the move is checked, but it is a repair after the placer, not a placer

@@ -167,6 +167,9 @@ the channel processors' own nets first (22,899). The channel boxes of run I2
 spread the channels over the device but left the total unchanged, with the
 bus first (14,031 of 80,216). With the bands, repair moved 884 to 1,154 stray
 copy cells back on these runs, and the overuse stayed near 100,000.
+`check_regions.py` on the placements that runs J and K wrote before routing
+found no copy cell outside its stripe and no two copies closer than 2 rows in
+one column.
 
 Estimates after placement of runs I to K, in MHz:
 
