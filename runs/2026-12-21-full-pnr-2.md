@@ -169,7 +169,8 @@ bus first (14,031 of 80,216). With the bands, repair moved 884 to 1,154 stray
 copy cells back on these runs, and the overuse stayed near 100,000.
 `check_regions.py` on the placements that runs J and K wrote before routing
 found no copy cell outside its stripe and no two copies closer than 2 rows in
-one column.
+one column. `runs/2026-12-21-placement-run-j.png` shows run J's placement
+after the repair, in the colours of the first picture.
 
 Estimates after placement of runs I to K, in MHz:
 
