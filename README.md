@@ -105,16 +105,20 @@ route converges yet. The congestion map put most of the overuse on the
 channel settings, which were restructured into one bank per channel, voted in
 place and fed by one voted bus. Without the regions, router2's overuse then
 fell to 6,909 wires at iteration 15 (from about 33,000 before the change) and
-grew again after it; with the regions it stayed above 100,000 on the netlist
-before the last change. No clock figure, hold, crossing delay or bitstream of
+grew again after it; with alternate router weights it fell to 6,700 at
+iteration 69 and levelled out. With the regions it stayed above 100,000 on
+the netlist before the last change, and on the last netlist the placer's
+strict legalisation had not finished after up to 50 minutes on three seeds. No clock figure, hold, crossing delay or bitstream of
 a routed design exists yet; the estimates after placement miss `sample_clk`
 (49 to 62 MHz against 80), `eth_tx_clk` and the ADC divided clocks.
 
 ## Known issues
 
 - The full design does not route with nextpnr-ecp5 0.11. Without the
-  regions router2's overuse reaches 6,909 wires and then grows; with the
-  regions it stayed above 100,000 (runs/2026-12-21-full-pnr-2.md), so the
+  regions router2's overuse reaches 6,700 to 6,909 wires and then levels out
+  or grows; with the regions it stayed above 100,000, and on the last netlist
+  the placement with regions did not finish legalising
+  (runs/2026-12-21-full-pnr-2.md), so the
   regions roughly triple the routing demand of the copies' wiring. The
   design is about 25% over the LUT total of the requirements' unit table,
   mostly in the ADC captures (about 5,600 LUT4 each against 2,250),

@@ -206,6 +206,26 @@ Estimates after placement of run L, in MHz: `sample_clk` 62.2, `ctrl_clk`
 54.3, `eth_tx_clk` 78.8, `eth_rx_clk` 140.4, `adc_a_sclk` 63.0, `adc_b_sclk`
 134.5, `sdram_clk` 217.2.
 
+## Router settings on the last netlist
+
+Three more runs placed commit fb910c3 without regions to see whether the
+router's settings decide the outcome. Run L4 (`--router2-alt-weights`) fell
+more slowly and further than run L, then levelled out; run L3
+(`--no-tmdriv`, which also changes the placement) and run L5 (router1) were
+stopped while still far from a route.
+
+| Run | Router | Overused wires at iterations 1, 5, 10, 20, 40, 60 | Lowest | Last |
+|---|---|---|---|---|
+| L4 | router2, alternate weights | 61,307, 28,400, 17,294, 11,917, 8,581, 7,389 | 6,700 at 69 | 6,999 at 86 |
+| L3 | router2, not timing driven | 102,002, 25,614 at 5 | 24,648 at 6 | 24,648 at 6 |
+| L5 | router1 | 166,547 arcs left after 505 s | | |
+
+Runs M and N (seeds 1 and 2) and M2 (seed 3, alternate weights) placed the
+same netlist with the bands. All three were still in the static placer's
+strict legalisation after 10 to 50 minutes, where runs J and K of commit
+ce1c3bd had spent a few minutes, so no routing figure exists for the bands on
+this netlist. The cause was not looked into.
+
 ## Not checked
 
 No run finished routing, so the routed clock figures, hold, the routed
