@@ -89,7 +89,7 @@ Each channel keeps a window count ``w``, which is 0 after reset::
    request[n]  = coinc[n] and not coinc[n-1]
 
 A request, or a timing trigger event, a host trigger or a rising edge on the
-external input, is a trigger candidate. A candidate within ``D`` samples after
+external input, is a trigger candidate. A candidate 1 to ``D`` samples after
 the last accepted trigger is suppressed and counted. A candidate is lost and
 counted while the capture buffers are not armed, while the trigger record FIFO
 is full, or within five samples of the last accepted trigger, while its record

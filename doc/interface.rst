@@ -75,7 +75,10 @@ the negative leg carries the suffix ``_n``.
    * - ``phy_mdc``, ``phy_mdio``, ``phy_reset_n``
      - 1, 1, 1
      - out, inout, out
-     - PHY management and reset, LVCMOS33
+     - PHY management and reset, LVCMOS33. ``phy_reset_n`` is high from the
+       end of configuration and held low by a board pull-down while the device
+       configures, assumed longer than the PHY's minimum reset pulse of 10 ms
+       (assumption). No domain reset changes it
    * - ``sdram_clk``
      - 1
      - out
@@ -289,7 +292,9 @@ The trigger sample ``T`` is the sample at the capture buffers in the cycle in
 which the trigger strobe is high, and the header carries its timestamp. With
 the post-trigger count ``P`` that the slot latched when it started filling, the
 event holds the samples ``T - 2048 + P`` to ``T + P - 1``, oldest first, so
-``T`` is sample ``2048 - P`` of every channel.
+``T`` is sample ``2048 - P`` of every channel. ``T`` is the sample whose reference edge (Beam-Loss Digitizer Specification,
+section 4.1) lies 8 ``sample_clk`` cycles before ``trigger_out`` rises. For a
+coincidence it is the tenth sample after the one whose over flags completed it.
 
 2.6 Register protocol
 ---------------------
@@ -357,6 +362,8 @@ bit 7 of the command set is not a request and gets no answer. A request with an
 unknown command, a count above 64, a length other than ``16 + 8 count``, an
 operation type above 1 or an address that is not a multiple of 4 is answered
 with status 3, its header echoed and no operations, and nothing is executed.
+An answer without operations (status 1, 2 or 3, an open or a close) carries
+count 0.
 
 The session number is ``{boot count[15:0], reset count[7:0], open count[5:0],
 slot[1:0]}``. The card keeps four session slots. An open request carries a
@@ -393,8 +400,8 @@ across with a four-phase handshake. A bridge whose domain is in reset answers
 at once with status 2. Inside a domain an access is a one-cycle strobe with
 a ``bus_request_t``, and the unit that owns the address answers with a
 one-cycle strobe and a ``bus_response_t``. An access that no unit answers
-within 32 cycles gets status 1. The master field names the session slot, so
-a unit can tell sessions apart.
+within 32 cycles gets status 1. The master field is the session slot number,
+0 to 3, so a unit can tell sessions apart.
 
 The address windows are listed in the following table.
 
@@ -498,7 +505,8 @@ The registers are listed in the following table.
      - ``STAGE_STATUS``
      - R
      - 0
-     - [8:0] written mask, [18:16] owning master
+     - [8:0] written mask, [18:16] owning master, also 0 when no session
+       owns the set
 
 After reset every channel has ``c0 = 0x10000``, the other coefficients 0,
 threshold ``0x7FFFF``, hold level ``0x7FFF`` and shift 8.

@@ -104,8 +104,8 @@ document that owns the rule.
    * - IPv4 header
      - Identification 0, don't-fragment set, TTL 64.
    * - Timing stream bytes
-     - A byte without its stop bit is dropped, and frame sync is kept, so the
-       frame it belonged to then fails its CRC. The CRC is sent most
+     - A byte without its stop bit is dropped and drops frame sync, and the
+       next frame found sets it again, as in the RTL. The CRC is sent most
        significant byte first. The generator sends ten idle periods before
        each frame.
    * - Datagrams that are not requests

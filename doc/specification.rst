@@ -146,9 +146,10 @@ its reference is.
      - PLL_L CLKOS2
 
 The 80 MHz sample clock also leaves on ``adc_a_clk`` and ``adc_b_clk`` through
-ODDRX1F, and ``sdram_clk`` leaves on the ``sdram_clk`` pin the same way. These
-forwarding cells are never reset, so the ADCs and the SDRAM keep their clocks
-through every domain reset.
+ODDRX1F, and ``sdram_clk`` is to leave on the ``sdram_clk`` pin the same way.
+These forwarding cells are never reset, so the ADCs and the SDRAM keep their
+clocks through every domain reset. Until the SDRAM controller is built, the
+``sdram_clk`` pin is held low.
 
 2.2 PLL settings
 ----------------
@@ -205,22 +206,25 @@ is released on its own falling edge, the output rests low, and the new clock is
 taken on its own falling edge. A glitchless switch needs the old clock to keep
 running. PLL_M is assumed to slow down, not stop or speed up, when its reference
 disappears (assumption), so the switch completes. If the ``sample_clk`` monitor
-still sees no clock 1 us after a switch was requested, the control unit sets
-MODESEL high, which makes the DCSC a plain multiplexer, and holds the sample
+still sees no clock 1 us after a switch was requested, the control unit is to
+set MODESEL high, which makes the DCSC a plain multiplexer, and hold the sample
 domain in reset for the switch. The permit is already low in that case, because
-the clock monitor has removed it.
+the clock monitor has removed it. This escape is not built (section 9).
 
-At start-up the sample domain is released on PLL_M if PLL_M is locked and the
-timing stream is present within 10 ms after PLL_L locks, and on PLL_L
-otherwise. Section 9 gives every later switch.
+At start-up the sample domain is to be released on PLL_M if PLL_M is locked and
+the timing stream is present within 10 ms after PLL_L locks, and on PLL_L
+otherwise. Until the automatic switch is built it starts on the clock that
+``REFERENCE`` selects (section 9). Section 9 gives every later switch.
 
 2.4 Clock crossings
 -------------------
 
 Every crossing between the clocks above is listed in the following table.
 "Sync" is the triplicated two-flop synchronizer ``tmr_sync``, voted after the
-synchronizer. A bound is the largest routed delay from the launching register
-to the first capturing register, read from the routed design at the release.
+synchronizer. Every line into a synchronizer is a flop output of the launching
+clock, because a decode of several bits can glitch. A bound is the largest
+routed delay from the launching register to the first capturing register, read
+from the routed design at the release.
 Paths between clocks of one PLL are timed as ordinary paths and are not listed.
 
 .. list-table::
@@ -324,8 +328,10 @@ Paths between clocks of one PLL are timed as ordinary paths and are not listed.
      - one period of the capturing clock, timed as a recovery path
    * - ``sample_clk`` to ``adc_x_sclk``
      - capture start reset of the IDDRX2F cells and the divider
-     - two flops in ``adc_x_sclk`` before the reset reaches the cells
-       (ADC Capture, Gearbox and Fixed-Latency Crossing, section 7)
+     - none. ECLKSYNCB ``STOP``, CLKDIVF ``RST`` and IDDRX2F ``RST`` are
+       asynchronous controls from the vote of the start sequencer copies, and
+       the reset is released while ``eclk`` is stopped (ADC Capture, Gearbox
+       and Fixed-Latency Crossing, section 7)
      - one period of the capturing clock
    * - every clock to ``ctrl_clk``
      - frequency monitor toggle, one per clock
@@ -410,6 +416,12 @@ port accepts a transfer while the logic behind it is in reset. Settings keep
 their values through every domain reset and return to their reset values only
 at configuration, except where the table says otherwise.
 
+``phy_reset_n`` is driven high from the end of configuration, and no domain
+reset or lock loss changes it. The board must hold it low with a pull-down
+while the device configures and its user pins are tri-stated. Configuration is
+assumed to last longer than the PHY's minimum reset pulse of 10 ms
+(assumption), so the PHY is reset at every configuration.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 30 32 28
@@ -464,7 +476,8 @@ at configuration, except where the table says otherwise.
        freed. A register access issued before the reset completes in its
        domain, and a response not yet sent is lost
      - ``rgmii_tx_ctl`` low after the frame on the wire is cut, received
-       frames ignored. ``rgmii_txc`` keeps running
+       frames ignored. ``rgmii_txc`` keeps running. ``phy_reset_n`` stays
+       high, so the PHY keeps its link
    * - ``sdram``
      - SDRAM controller and recorder are cleared. Recording restarts at word
        address 0 after the SDRAM initialization, not frozen. A frozen record is
@@ -1150,7 +1163,8 @@ Processor and Sample Registers, section 7.5).
 A setting built with a voter in front of each copy's own flop, as
 ``tmr_setting`` does, measures 7.1 LUT4 per bit, because the vote and the write
 multiplexer need five inputs per copy. That form is kept for single registers
-and must not be used for banks. The channel settings are held in one bank per
+and must not be used for banks. ``tmr_setting`` rewrites a copy from the vote
+only on that copy's scrub strobe, so an upset stays in one copy until then. The channel settings are held in one bank per
 channel, and an apply loads each field group of a channel in one cycle, timed
 to the sample pipeline (Channel Processor and Sample Registers, section 7.6).
 
@@ -1209,7 +1223,9 @@ Without reads or writes a pass of a bank takes 6 cycles a word. The applied
 channel settings take 24 cycles (0.3 us) for all channels at once, and every
 bank of the image is rewritten well within the 100 us of the plan. The session table of the
 register protocol is scrubbed the same way, one word of one copy in every cycle
-that the engine leaves its multiplexer free, 12 free cycles a sweep.
+that the engine leaves its multiplexer free, 12 free cycles a sweep. The
+strobes of ``tmr_setting`` come from ``tmr_scrub_timer``, which strobes each
+copy for one cycle every 2^BITS cycles, when the voted count is all ones.
 
 7.5 Block RAMs
 --------------
@@ -1431,7 +1447,12 @@ it.
 The reference loss detector, the automatic switch and the automatic return of
 this section are not built yet. The sample clock source is the ``REFERENCE``
 setting of the control unit, which the host writes, and the sample domain is
-released on PLL_M only while PLL_M is locked.
+released on PLL_M only while PLL_M is locked. The sample domain starts on the
+clock that ``REFERENCE`` selects, which is PLL_L after configuration, not on
+PLL_M when the stream is present. Both DCSCs have MODESEL tied low and nothing
+raises it, so the escape of section 2.3 is not built either. If PLL_M stops
+rather than slows, a write of ``REFERENCE`` 0 cannot complete the switch, and
+only a reload restores ``sample_clk``.
 
 The timing receiver samples the ``timing`` input eight times per 25 ns bit, on
 both edges of ``sample_clk`` and ``sample_clk_q``, in fabric flops, and expects

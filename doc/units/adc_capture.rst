@@ -357,7 +357,10 @@ data formats are those of the Beam-Loss Digitizer Interface, section 2.1.
 =========
 
 ``ALIGN_LATENCY`` is 8 (``adc_capture_pkg``). A sample is on ``sample_data``
-from the eighth rising edge of ``sample_clk`` after its reference edge. The
+from the eighth rising edge of ``sample_clk`` after its reference edge. With
+step quarter ``S``, a sample whose measured quarter (``PHASE_STATUS[6:5]``) is
+below ``S`` is on ``sample_data`` from the seventh rising edge after its
+reference edge instead of the eighth. The
 reference edge is the last rising edge at or before ``t + D - 50 ns``, where
 ``t`` is the time at which the frame clock edge that opens the sample reaches
 the ``fco`` pin, and ``D`` is the delay from that edge to the marker transition
@@ -478,7 +481,8 @@ triplicated, and an upset in one moves its lane until the next ``ALIGN``.
 The registers of the window are listed in the following table, as offsets from
 ``WINDOW``. Every access is answered four cycles after ``reg_valid``. Writes
 to read-only registers are refused (status 3) and offsets without a register
-answer status 1. Settings return to their reset values only at configuration.
+answer status 1. A read of the write-only ``COMMAND`` is answered with status 0
+and data 0. Settings return to their reset values only at configuration.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +517,10 @@ answer status 1. Settings return to their reset values only at configuration.
      - RW
      - 0
      - write [23:0] sends one serial word, refused while busy or aligning;
-       read [7:0] the last byte read, [8] busy
+       read [7:0] the last byte read, [8] busy. A word is 24 bits, most
+       significant first, with SCK idle low and SDIO changed after each
+       falling edge. With bit 23 set the card releases SDIO after the
+       sixteenth bit and takes the last eight from the ADC at the rising edges
    * - ``0x10`` to ``0x1C``
      - ``TEST_WORD0`` to ``TEST_WORD3``
      - RW

@@ -155,14 +155,17 @@ input sample is the next one after both hold, and it stays high until a
 trigger is accepted. So at most two slots hold events at any time, and the
 filling never stops after a freeze.
 
-The trigger sample ``T`` is the sample at the ``sample`` inputs in the cycle
-in which ``trigger`` is high while ``armed`` is high. The event window is the
-2,048 samples ``T - 2048 + P`` to ``T + P - 1``, so sample 0 of the event is
-``T - 2048 + P`` and the trigger sample is sample ``2048 - P`` of the event.
-With ``P = 0`` the window ends with the sample before ``T``, and with
-``P = 2048`` it starts with ``T``. The timing unit must put the timestamp of
-sample ``T`` into the trigger record, and it must present ``trigger`` and the
-samples in the same cycle at these ports.
+The trigger sample ``T`` is the sample at the ``sample`` inputs in the cycle in
+which ``trigger`` is high while ``armed`` is high. ``T`` is the sample whose
+reference edge (Beam-Loss Digitizer Specification, section 4.1) lies 8
+``sample_clk`` cycles before ``trigger_out`` rises. For a coincidence it is the
+tenth sample after the one whose over flags completed it. The event window is
+the 2,048 samples ``T - 2048 + P`` to ``T + P - 1``, so sample 0 of the event
+is ``T - 2048 + P`` and the trigger sample is sample ``2048 - P`` of the event.
+With ``P = 0`` the window ends with the sample before ``T``, and with ``P =
+2048`` it starts with ``T``. The timing unit must put the timestamp of sample
+``T`` into the trigger record, and it must present ``trigger`` and the samples
+in the same cycle at these ports.
 
 One 12-bit count serves both parts of the window. It counts down the
 pre-trigger length from the fill start, and it holds ``P`` from the trigger
@@ -335,7 +338,8 @@ The special cases are listed in the following table.
 
 The registers of the window ``0x1400-0x14FF`` are listed in the following
 table. Writes to read-only registers are refused (status 3), and other
-addresses in the window answer status 1.
+addresses in the window answer status 1. A read of the write-only
+``CLEAR_ERRORS`` is answered with status 0 and data 0.
 
 .. list-table::
    :header-rows: 1

@@ -206,7 +206,8 @@ synchronizes them with ``tmr_sync``.
      - from the supervisor, high selects PLL_M for both sample clocks
    * - ``machine_pll_reset``
      - in
-     - from the supervisor, high holds PLL_M in reset
+     - high holds PLL_M in reset. Tied low in ``blm_top``, because the
+       supervisor that is to drive it is not built
    * - ``eth_tx_clk`` to ``sample_clk_q``
      - out
      - the clocks of section 1
@@ -321,7 +322,8 @@ runs, through every domain reset.
 
 ``clock_gen`` has no reset of its own. A reset of any clock domain leaves
 every clock running. ``machine_pll_reset`` stops PLL_M and drops
-``machine_locked``, and the supervisor must select PLL_L first.
+``machine_locked``, and the supervisor must select PLL_L first. Nothing drives
+it yet, because ``blm_top`` ties it low.
 
 8 Verification
 ==============

@@ -488,7 +488,11 @@ session rules do not already prevent.
 The reset count is 8 bits in the three sequencer copies. It increments at
 every new reset of the ``ctrl``, ``eth`` or ``sample`` domain (RP-2), whether
 from ``DOMAIN_RESET`` or from a lock loss, and never at the release after
-configuration. Only configuration clears it.
+configuration. Resets that start in the same cycle, from one ``DOMAIN_RESET``
+write or one lock loss, step the count once. Only configuration clears it. The
+PLL lock synchronizers have no reset and start at 0 at configuration, as every
+synchronizer flop starts at its reset value, so the sequencer never sees a
+lock that then goes away.
 
 6 Frequency Monitors
 ====================

@@ -196,7 +196,8 @@ frame arrives, and the verdict is taken when RX_DV falls.
 Frames are 64 to 1,518 bytes with FCS. An echo request is copied from byte
 38 (identifier, sequence and data) into the reply queue with the reply's ICMP
 checksum, which is the request's checksum updated for the type change from 8
-to 0. A UDP payload is copied from byte 42 into the request queue with the
+to 0 (RFC 1624). Where the update gives 0x0000 the reply carries 0xFFFF, so
+the reply to an all-zero request verifies. A UDP payload is copied from byte 42 into the request queue with the
 sender's MAC, IP and port. Copying starts one byte ahead when the header
 checks pass and the queue has a free slot, or two for an echo copy of more
 than 753 bytes. A UDP payload of more than 528 bytes is copied only up to its
@@ -410,13 +411,15 @@ and the next packet is read from the next slot.
 
 A queue is cleared when either of its sides is reset, and neither side takes a
 new packet until both are out of reset and have handed the cleared state
-across. A reader that has already taken a packet when its writer is reset
-reads that packet to its end from the RAM before the queue clears, so a
-packet is never cut short on a port. After a reset the write side waits 32
-cycles and then for the reader's cleared state, about 40 cycles in all. A
-frame whose payload would start before then is counted in ``DROP_FULL``.
-The effect of a reset of one domain alone is listed in the following table.
-In the system ``eth_rx_reset`` and ``eth_tx_reset`` come from one request.
+across. The reader's alive and cleared flags are decoded from its next mode
+and registered in each copy before they cross, so every crossing line is a
+flop output. A reader that has already taken a packet when its writer is reset
+reads that packet to its end from the RAM before the queue clears, so a packet
+is never cut short on a port. After a reset the write side waits 32 cycles and
+then for the reader's cleared state, about 40 cycles in all. A frame whose
+payload would start before then is counted in ``DROP_FULL``. The effect of a
+reset of one domain alone is listed in the following table. In the system
+``eth_rx_reset`` and ``eth_tx_reset`` come from one request.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +459,8 @@ counters within 6 cycles of ``eth_tx_clk``. Counters stop at all ones, and
 an ECC field with two sources can stop at 254. A read of an unused address in
 the window answers status 1 (no register), and a write to a read-only
 register status 3 (refused). Every access is answered one cycle after
-``reg_valid``.
+``reg_valid``. The answer to a write of ``MAC_HIGH``, ``MAC_LOW`` or
+``IP_ADDRESS`` leaves from the new address.
 
 .. list-table::
    :header-rows: 1

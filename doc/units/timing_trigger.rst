@@ -164,21 +164,18 @@ last eight bytes. Out of frame sync, it checks after every byte whether they
 form a frame, that is a correct CRC-16 (polynomial ``0x1021``, initial value
 ``0xFFFF``) and type ``0x01`` or ``0x02``. The first such frame sets frame
 sync, and from then on every eighth byte ends a frame. A frame with a wrong
-CRC counts a CRC error and drops frame sync. Idle bits between bytes or
-frames are allowed.
+CRC counts a CRC error and drops frame sync. A CRC error leaves a waiting time
+frame for the next second marker that is received. A bit without its rising
+edge or a byte without its stop bit drops frame sync, and the next frame found
+sets it again. Idle bits between bytes or frames are allowed.
 
 The CRC is checked on the remainder of the eight bytes, read as one
 polynomial ``w(x)`` with the first bit highest, modulo ``P(x)``. A frame with
 a correct CRC leaves ``w(x) mod P(x) = 0xFFFF x^48 mod P(x) = 0x0E10``. The
-remainder follows the window byte by byte::
-
-   r' = (r x^8 + b_in(x) + b_out(x) x^64) mod P(x)
-
-where ``b_out`` is the byte that leaves the window. An upset in the window
-or in the remainder would stay in the remainder, so both are cleared after a
-CRC error and after 16 bytes out of frame sync. A frame needs at most 15
-bytes after a clear to be complete in the window, so every frame that starts
-after the clear is found.
+remainder is computed from the whole new window at every byte and registered.
+It is never carried from one byte to the next, so an upset in the window or
+the remainder is gone once its byte has left the window. The window is never
+cleared, so out of frame sync every frame is found at its last byte.
 
 A time frame keeps its seconds value for the next second marker. The value
 is held twice, and a second marker uses it only when the two agree. In an

@@ -418,7 +418,7 @@ struct TimingDecoded {
 // frames. Out of frame sync, every byte ends a candidate of the last eight
 // bytes, and the first with a correct CRC and type 1 or 2 is a frame and sets
 // sync. In sync every eighth byte ends a frame, and a wrong CRC drops sync.
-// A byte without its stop bit is dropped.
+// A byte without its stop bit is dropped and drops sync.
 class TimingDecoder {
  public:
   void reset();

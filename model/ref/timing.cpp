@@ -89,6 +89,7 @@ TimingDecoded TimingDecoder::bit(bool value) {
       state_ = State::kIdle;
       if (value) return byte(shift_);
       ++framing_errors_;
+      sync_ = false;
       break;
   }
   return TimingDecoded();

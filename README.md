@@ -79,7 +79,7 @@ documents only.
 | Place and route of the whole image with the regions | placed in three bands and repaired on seeds 1, 3 and 4 (seed 2 was still legalising after 51 minutes); router1 had routed 66,000 to 77,000 of about 278,600 arcs after 40 to 60 minutes and was stopped, so no route with the regions exists (see "Place and route" below) |
 | Clock targets on the routed image | runs N1, Q2 and N4 (seeds 1, 2 and 4, without regions, routed timing driven): `sample_clk` 75.3 to 78.6 MHz against 80, `adc_a_sclk` 98.3 to 114.0 against 140, `eth_tx_clk` 103.2 to 105.8 against 125 missed on every seed; `adc_b_sclk`, `eth_rx_clk`, `ctrl_clk`, `sdram_clk` and `sample_clk_q` met. On seed 4 one crossing (frame buffer reset request into `eth_tx_clk`, 8.06 ns against 8.0) exceeds its bound. Hold is not reported by nextpnr 0.11 and is not checked |
 | LUT use | 62,729 LUT4 sites (50,823 LUT4 and 5,953 CCU2C), 75.0% of 83,640, at commit fb910c3; 65,533 TRELLIS_COMB after packing (78%); 44,801 flops, 109 DP16KD, 96 MULT18X18D. The requirements' unit table totals 50,000; 71,833 LUT4 (85.9%) projected with the recorder and boot control, against the 80% limit (Specification, section 4.5) |
-| Post-mortem recorder and SDRAM controller | not built; pins held idle (`sdram_cs_n` high, data tri-stated) |
+| Post-mortem recorder and SDRAM controller | not built; pins held idle (`sdram_clk` and `sdram_cke` low, `sdram_cs_n` high, data tri-stated) |
 | Flash, trial boot, golden fallback, reload, SEDGA | not built; `flash_csn` high, `reload_n` high, boot count tied to 0 |
 | Automatic switch to the local oscillator on reference loss | not built; the host selects the reference |
 | Full-length rate runs, 90% line coverage, netlist smoke test, release four-state run | not run |
@@ -188,6 +188,11 @@ assertion in its refinement.
   configuration upset in that vote reaches both until the next reload.
 - Back-to-back event datagrams leave 16 idle bytes between them rather than
   12, so an event takes about 576.5 us on the wire rather than 574.5 us.
+- If PLL_M stops rather than slows when the machine reference is lost (an
+  assumption of the Specification, section 2.3), a write of `REFERENCE` 0
+  cannot complete the glitchless switch, and only a reload restores
+  `sample_clk`, because the DCSCs' MODESEL is tied low and the escape to the
+  multiplexer mode is not built.
 - The clock monitor finds a stopped `sample_clk` in about 0.3 us, but a 1%
   frequency error only in 51.2 us, against the 1 us of the plan.
 - The boot count is tied to 0 until the flash boot control exists, so a
