@@ -15,6 +15,7 @@ for argument in "$@"; do
     *)   plusargs+=("$argument") ;;
   esac
 done
+[ "${PLANT:-0}" = 1 ] && plusargs+=("+plant")
 name="net_${scenario}"
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"

@@ -105,6 +105,91 @@ task automatic test_icmp();
 endtask
 
 // ----------------------------------------------------------------------------
+// ICMP echo reply checksum
+// ----------------------------------------------------------------------------
+// Echo request with its own identifier, sequence and data, all zero for a
+// negative seed. The checksum is computed unless a value is forced.
+task automatic build_echo_fields(input logic [15:0] identifier, input logic [15:0] sequence_number,
+                                 input int data_length, input int seed, input bit force_checksum = 1'b0,
+                                 input logic [15:0] forced = 16'h0000);
+  build_ethernet(CARD_MAC, 16'h0800);
+  build_ip(28 + data_length, 8'd1, card_ip, 8'h45, 16'h0000, 1'b0);
+  put8(34, 8'd8);
+  put8(35, 8'd0);
+  put16(36, 16'h0000);
+  put16(38, identifier);
+  put16(40, sequence_number);
+  for (int i = 0; i < data_length; i++) put8(42 + i, seed < 0 ? 8'h00 : payload_pattern(seed, i));
+  put16(36, force_checksum ? forced : ~send_sum(34, 8 + data_length, 0));
+  pad_to_minimum(42 + data_length);
+endtask
+
+// The reply must verify as a whole (folded sum 0xFFFF) and carry the
+// identifier, sequence and data of the request still in the send buffer.
+task automatic check_echo_sum(input int index, input int data_length, input string label);
+  logic [15:0] sum;
+  check_ip_frame(index, HOST_MAC, HOST_IP, 8'd1, 28 + data_length);
+  index = index % phy.MAX_FRAMES;
+  check(phy.frames[index][34] == 8'd0 && phy.frames[index][35] == 8'd0, {label, ": reply type and code"});
+  sum = frame_sum(index, 34, 8 + data_length, 0);
+  check(sum == (plant ? 16'hFFFE : 16'hFFFF),
+        $sformatf("%s: reply checksum field %h, folded sum %h", label, get16(index, 36), sum));
+  for (int i = 38; i < 42 + data_length; i++)
+    if (phy.frames[index][i] != phy.send_buffer[i]) begin
+      check(1'b0, $sformatf("%s: reply byte %0d = %h, request %h", label, i, phy.frames[index][i],
+                            phy.send_buffer[i]));
+      break;
+    end
+endtask
+
+task automatic echo_case(input logic [15:0] identifier, input logic [15:0] sequence_number,
+                         input int data_length, input int seed, input string label,
+                         input bit force_checksum = 1'b0, input logic [15:0] forced = 16'h0000);
+  int frames_before;
+  frames_before = phy.received_frames;
+  build_echo_fields(identifier, sequence_number, data_length, seed, force_checksum, forced);
+  phy.send_frame();
+  wait_frames(frames_before + 1, 40);
+  if (phy.received_frames > frames_before) check_echo_sum(frames_before, data_length, label);
+endtask
+
+task automatic test_echo_sum();
+  int replies;
+  int length;
+
+  // All-zero reply: the request checksum is 0xF7FF and the only checksum
+  // that verifies is 0xFFFF, never 0x0000.
+  build_echo_fields(16'h0000, 16'h0000, 0, -1);
+  check({phy.send_buffer[36], phy.send_buffer[37]} == 16'hF7FF, "all-zero request checksum");
+  for (int i = 0; i < 3; i++) begin
+    length = (i == 0) ? 0 : (i == 1) ? 8 : 56;
+    echo_case(16'h0000, 16'h0000, length, -1, $sformatf("all-zero echo, %0d data bytes", length));
+    check(get16(phy.received_frames - 1, 36) == 16'hFFFF,
+          $sformatf("all-zero echo, %0d data bytes: reply checksum %h, expected ffff", length,
+                    get16(phy.received_frames - 1, 36)));
+  end
+
+  // reply words that sum to 0xFFFF, where 0x0000 and 0xFFFF both verify
+  echo_case(16'hFFFF, 16'hFFFF, 0, -1, "identifier and sequence ffff");
+
+  // request checksum 0x0000 and its other form 0xFFFF
+  echo_case(16'hF7FF, 16'h0000, 0, -1, "request checksum 0000");
+  echo_case(16'hF7FF, 16'h0000, 0, -1, "request checksum ffff", 1'b1, 16'hFFFF);
+
+  // ordinary requests, odd and even lengths
+  for (int i = 0; i < 16; i++) begin
+    length = (i < 4) ? i : $urandom_range(0, 300);
+    echo_case(16'($urandom), 16'($urandom), length, 40 + i, $sformatf("echo %0d, %0d data bytes", i, length));
+  end
+
+  replies = 3 + 3 + 16;
+  settle_counters();
+  expect_register(16'h2048, replies, "REPLIES_SENT");
+  expect_register(16'h2058, 0, "DROP_HEADER");
+  $display("echo_sum: %0d replies checked", replies);
+endtask
+
+// ----------------------------------------------------------------------------
 // UDP to the register protocol port
 // ----------------------------------------------------------------------------
 task automatic test_udp_rx();

@@ -550,6 +550,7 @@ module net_tb;
 
     if      (test_name == "arp")      test_arp();
     else if (test_name == "icmp")     test_icmp();
+    else if (test_name == "echo_sum") test_echo_sum();
     else if (test_name == "udp_rx")   test_udp_rx();
     else if (test_name == "response") test_response();
     else if (test_name == "events")   test_events();

@@ -110,6 +110,7 @@ module timing_trigger_tb;
   bit  stream_enable = 1'b1;
   bit  stream_bits [$];
   bit  stream_last [$];
+  bit  stream_held [$];
   real effect_edges [$];
   bit  effect_pending = 1'b0;
 
@@ -121,28 +122,47 @@ module timing_trigger_tb;
   // 18.75 ns (1); the line idles at 1
   initial begin : generator
     real next_edge;
-    bit  value, last;
+    bit  value, last, held;
     @(posedge sample_clk);
     next_edge = $realtime + 25.0;
     forever begin
       next_edge = next_edge + stream_shift;
       stream_shift = 0.0;
       #(next_edge + jitter_sample() - $realtime);
-      if (stream_enable) timing = 1'b1;
-      if (effect_pending) effect_edges.push_back($realtime);
-      effect_pending = 1'b0;
       value = 1'b1;
       last = 1'b0;
+      held = 1'b0;
       if (stream_bits.size() > 0) begin
         value = stream_bits.pop_front();
         last = stream_last.pop_front();
+        held = stream_held.pop_front();
+      end
+      if (stream_enable) timing = 1'b1;
+      if (effect_pending && !held) begin
+        effect_edges.push_back($realtime);
+        effect_pending = 1'b0;
       end
       #(next_edge + (value ? 18.75 : 6.25) + jitter_sample() - $realtime);
-      timing = 1'b0;
+
+      // A held period has no rising edge, so the line stays high from the
+      // period before it.
+      if (stream_held.size() == 0 || !stream_held[0]) timing = 1'b0;
       if (last && stream_enable) effect_pending = 1'b1;
       next_edge = next_edge + 25.0;
     end
   end
+
+  task automatic push_bit(input bit value, input bit last = 1'b0, input bit held = 1'b0);
+    stream_bits.push_back(value);
+    stream_last.push_back(last);
+    stream_held.push_back(held);
+  endtask
+
+  task automatic send_byte(input logic [7:0] value, input bit last = 1'b0);
+    push_bit(1'b0);
+    for (int k = 7; k >= 0; k--) push_bit(value[k]);
+    push_bit(1'b1, last);
+  endtask
 
   // CRC-16 of the interface, written byte-wise so that it does not mirror
   // the RTL
@@ -157,34 +177,22 @@ module timing_trigger_tb;
     return crc;
   endfunction
 
-  task automatic send_frame(input logic [47:0] bytes, input bit corrupt);
+  task automatic send_frame(input logic [47:0] bytes, input bit corrupt, input int idle = 3);
     logic [63:0] all;
     logic [15:0] crc;
     crc = reference_crc(bytes);
     if (corrupt) crc = crc ^ 16'h0100;
     all = {bytes, crc};
-    for (int b = 0; b < 8; b++) begin
-      stream_bits.push_back(1'b0);
-      stream_last.push_back(1'b0);
-      for (int k = 7; k >= 0; k--) begin
-        stream_bits.push_back(all[63 - 8 * b - (7 - k)]);
-        stream_last.push_back(1'b0);
-      end
-      stream_bits.push_back(1'b1);
-      stream_last.push_back(b == 7);
-    end
-    repeat (3) begin
-      stream_bits.push_back(1'b1);
-      stream_last.push_back(1'b0);
-    end
+    for (int b = 0; b < 8; b++) send_byte(all[63 - 8 * b -: 8], b == 7);
+    repeat (idle) push_bit(1'b1);
   endtask
 
-  task automatic send_time(input logic [31:0] seconds, input bit corrupt);
-    send_frame({FRAME_TIME, seconds, 8'h00}, corrupt);
+  task automatic send_time(input logic [31:0] seconds, input bit corrupt, input int idle = 3);
+    send_frame({FRAME_TIME, seconds, 8'h00}, corrupt, idle);
   endtask
 
-  task automatic send_event(input logic [7:0] code);
-    send_frame({FRAME_EVENT, 32'd0, code}, 1'b0);
+  task automatic send_event(input logic [7:0] code, input bit corrupt = 1'b0, input int idle = 3);
+    send_frame({FRAME_EVENT, 32'd0, code}, corrupt, idle);
   endtask
 
   task automatic wait_stream_sent();
@@ -537,6 +545,157 @@ module timing_trigger_tb;
     $display("receiver: %0d phases checked", 16 - lock_failures);
   endtask
 
+  // ==========================================================================
+  // Frame search after a CRC error, a restart and a short dropout
+  // ==========================================================================
+  // The marker ends the queued stream. It must set the seconds and put count
+  // 0 on the edge after its last stop bit.
+  task automatic check_marker(input logic [31:0] expected, input string label);
+    logic [31:0] seconds;
+    real         cycle_zero, offset;
+    wait_stream_sent();
+    @(negedge sample_clk);
+    seconds = timestamp[63:32];
+    cycle_zero = $realtime - 6.25 - 12.5 * real'(timestamp[31:0]);
+    offset = cycle_zero - effect_edges[$];
+    if (seconds != expected + planted || offset < -9.375 - 0.5 || offset > 3.125 + 0.5)
+      fail($sformatf("%s: seconds %0d, expected %0d, count 0 at %.2f ns from the edge",
+                     label, seconds, expected + planted, offset));
+    else
+      $display("%s: seconds %0d, count 0 at %.2f ns from the edge", label, seconds, offset);
+  endtask
+
+  task automatic expect_frame_sync(input string label);
+    logic [31:0] status;
+    read_register(REG_TIMING_STATUS, status);
+    if (status[0] !== 1'b1 || status[3] !== 1'b1)
+      fail($sformatf("%s: locked %b, frame sync %b", label, status[0], status[3]));
+  endtask
+
+  // A damaged frame right after the lock, then a time frame and a marker.
+  task automatic damaged_first_frame(input logic [31:0] seconds, input string label);
+    send_event(8'h01, 1'b1);
+    send_time(seconds, 1'b0);
+    send_event(8'h01);
+    check_marker(seconds, label);
+    expect_frame_sync(label);
+  endtask
+
+  task automatic test_search();
+    logic [31:0] errors_before, errors_after;
+    bit          locked;
+    jitter = 0.3;
+    wait_lock(locked);
+    if (!locked) begin
+      fail("search: no lock");
+      return;
+    end
+    damaged_first_frame(5000, "first lock");
+
+    // In frame sync, a CRC error clears the search. The second damaged frame
+    // is bytes 1 to 8 after the clear, the time frame bytes 9 to 16 and the
+    // marker bytes 17 to 24. Run with 3 idle bits between frames and with
+    // none.
+    for (int idle = 3; idle >= 0; idle -= 3) begin
+      read_register(REG_TIMING_ERRORS, errors_before);
+      send_event(8'h01, 1'b1, idle);
+      send_event(8'h01, 1'b1, idle);
+      send_time(6000 + idle, 1'b0, idle);
+      send_event(8'h01, 1'b0, idle);
+      check_marker(6000 + idle, $sformatf("two damaged frames, %0d idle bits", idle));
+      read_register(REG_TIMING_ERRORS, errors_after);
+      if (errors_after[15:0] != errors_before[15:0] + 1)
+        fail($sformatf("%0d idle bits: %0d CRC errors counted, expected 1", idle,
+                       errors_after[15:0] - errors_before[15:0]));
+      expect_frame_sync($sformatf("two damaged frames, %0d idle bits", idle));
+    end
+
+    // restart of the lock in frame sync, straight after the marker that set
+    // it and after one more frame
+    for (int frames = 0; frames < 2; frames++) begin
+      if (frames > 0) begin
+        send_event(8'h00);
+        wait_stream_sent();
+      end
+      write_register(REG_TIMING_CONTROL, 32'd1, OP_OK);
+      wait_lock(locked);
+      if (!locked) begin
+        fail("search: no lock after the restart");
+        return;
+      end
+      damaged_first_frame(7000 + 500 * frames,
+                          frames == 0 ? "restart after the marker" : "restart after one more frame");
+    end
+  endtask
+
+  // Markers until the status shows frame sync. A marker that straddles the
+  // clear after 16 bytes out of frame sync can be missed, so up to three are
+  // sent.
+  task automatic send_markers_to_sync(output int markers, output bit synced);
+    logic [31:0] status;
+    synced = 1'b0;
+    for (markers = 1; markers <= 3 && !synced; markers++) begin
+      send_event(8'h01);
+      wait_stream_sent();
+      read_register(REG_TIMING_STATUS, status);
+      synced = status[3];
+    end
+    markers--;
+  endtask
+
+  // One bit period without an edge keeps the lock, so the next marker must be
+  // decoded whatever the search had counted before the dropout.
+  task automatic test_dropout();
+    logic [31:0] status, errors_before, errors_after, seconds;
+    bit          locked, synced, unsync_seen;
+    int          markers;
+    jitter = 0.3;
+    wait_lock(locked);
+    if (!locked) begin
+      fail("dropout: no lock");
+      return;
+    end
+    for (int stray = 0; stray < 16; stray++) begin
+      string label;
+      label = $sformatf("dropout after %0d stray bytes", stray);
+
+      // CRC error in frame sync, stray bytes, then a marker
+      send_markers_to_sync(markers, synced);
+      if (!synced) fail($sformatf("%s: no frame sync before the CRC error", label));
+      send_event(8'h01, 1'b1);
+      repeat (stray) send_byte(8'h55);
+      send_markers_to_sync(markers, synced);
+      if (!synced) begin
+        fail($sformatf("%s: no frame sync after %0d markers", label, markers));
+        continue;
+      end
+      seconds = timestamp[63:32];
+      read_register(REG_TIMING_ERRORS, errors_before);
+
+      // The held period follows two idle bits, so that the generator sees it
+      // queued when the bit before it falls.
+      repeat (2) push_bit(1'b1);
+      push_bit(1'b1, 1'b0, 1'b1);
+      repeat (40) push_bit(1'b1);
+      send_event(8'h01);
+      // status read 20 idle bits before the marker
+      unsync_seen = 1'b0;
+      while (stream_bits.size() > 20 + 83) begin
+        @(negedge sample_clk);
+        if (unsync) unsync_seen = 1'b1;
+      end
+      read_register(REG_TIMING_STATUS, status);
+      if (status[0] !== 1'b1 || unsync_seen)
+        fail($sformatf("%s: lock lost on one missing edge", label));
+
+      check_marker(seconds + 1, $sformatf("%s, synced by marker %0d", label, markers));
+      expect_frame_sync(label);
+      read_register(REG_TIMING_ERRORS, errors_after);
+      if (errors_after[15:0] != errors_before[15:0])
+        fail($sformatf("%s: %0d CRC errors", label, errors_after[15:0] - errors_before[15:0]));
+    end
+  endtask
+
   // registers: reset values, range checks, read-only, unknown, outside
   task automatic test_registers();
     logic [31:0] data;
@@ -710,6 +869,8 @@ module timing_trigger_tb;
     release_reset();
     repeat (5) @(negedge sample_clk);
     if (test == "receiver" || test == "all") test_receiver();
+    if (test == "search" || test == "all") test_search();
+    if (test == "dropout" || test == "all") test_dropout();
     if (test == "trigger" || test == "all") begin
       test_registers();
       test_coincidence();
