@@ -64,20 +64,25 @@ pack: build/synth/$(TOP).json
 # otherwise (scripts/route_prep.py gives the reason). A route that has not converged
 # after PNR_TIMEOUT seconds fails the stage. The pre-route step writes the
 # placement, so a failed route still gets its placement picture.
+# REGIONS=off places without the region script and skips the repair and the
+# region check, for the routes that the regions do not yet allow.
 PNR_TIMEOUT  ?= 10800
 ROUTE_OPTIONS ?= --router router1
-PNR_DIR      := build/pnr/seed$(SEED)
+REGIONS      ?= on
+RUN_NAME     := seed$(SEED)$(if $(filter off,$(REGIONS)),-noregions)
+PNR_DIR      := build/pnr/$(RUN_NAME)
+REGION_SCRIPT := $(if $(filter off,$(REGIONS)),,scripts/regions.py)
 
-$(PNR_DIR)/placed.json: build/synth/$(TOP).json $(LPF) scripts/regions.py
+$(PNR_DIR)/placed.json: build/synth/$(TOP).json $(LPF) $(REGION_SCRIPT)
 	@mkdir -p $(@D)
-	python3 scripts/stage.py place_seed$(SEED) $@ --inputs $^ -- \
-	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place scripts/regions.py \
+	python3 scripts/stage.py place_$(RUN_NAME) $@ --inputs $^ -- \
+	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(if $(REGION_SCRIPT),--pre-place $(REGION_SCRIPT)) \
 	    --placer static --seed $(SEED) --no-route --write $@ --log $(@D)/place.log
 
 $(PNR_DIR)/$(TOP).config: $(PNR_DIR)/placed.json $(LPF) scripts/route_prep.py scripts/route_setup.py scripts/region_repair.py
 	python3 scripts/route_prep.py $< $(@D)/route_input.json $(ROUTE_OPTIONS)
-	BLM_PLACE_LOG=$(@D)/place.log BLM_PLACEMENT=$(@D)/placement.tsv \
-	python3 scripts/stage.py route_seed$(SEED) $@ --inputs $(@D)/route_input.json $(filter-out $<,$^) -- \
+	BLM_PLACE_LOG=$(@D)/place.log BLM_PLACEMENT=$(@D)/placement.tsv BLM_REGIONS=$(REGIONS) \
+	python3 scripts/stage.py route_$(RUN_NAME) $@ --inputs $(@D)/route_input.json $(filter-out $<,$^) -- \
 	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(@D)/route_input.json --lpf $(LPF) --no-pack --no-place \
 	    --pre-route scripts/route_setup.py \
 	    --textcfg $@ --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json \
@@ -86,15 +91,15 @@ $(PNR_DIR)/$(TOP).config: $(PNR_DIR)/placed.json $(LPF) scripts/route_prep.py sc
 	if [ -f $(@D)/placement.tsv ]; then python3 scripts/placement_png.py $(@D)/placement.tsv $(@D)/placement.png; fi; \
 	exit $$status
 	python3 scripts/check_globals.py $(@D)/route.log $(@D)/routed.json
-	python3 tests/unit/regions_place/check_regions.py $(@D)/routed.json
+	$(if $(REGION_SCRIPT),python3 tests/unit/regions_place/check_regions.py $(@D)/routed.json)
 	python3 scripts/check_crossings.py $(@D)/report.json $(@D)/routed.json
 
-pnr: build/pnr/seed$(SEED)/$(TOP).config
+pnr: $(PNR_DIR)/$(TOP).config
 
 seeds:
-	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$s > build/pnr_seed$$s.out 2>&1 & done; wait
+	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$s > build/pnr_$(RUN_NAME:seed$(SEED)%=seed$$s%).out 2>&1 & done; wait
 
-build/pnr/seed$(SEED)/$(TOP).bit: build/pnr/seed$(SEED)/$(TOP).config
+$(PNR_DIR)/$(TOP).bit: $(PNR_DIR)/$(TOP).config
 	ecppack --compress $< $@
 
 # ----------------------------------------------------------------------------

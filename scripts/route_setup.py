@@ -59,16 +59,17 @@ if "ctx" in globals():
         print(f"route_setup: ERROR no clock constraint of {log_path} matches a net")
         sys.exit(1)
 
+    repair = load_script("region_repair")
+    stuck = []
     if os.environ.get("BLM_REGIONS") == "off":
         print("route_setup: placement without regions, no repair")
     else:
-        repair = load_script("region_repair")
         found, moved, stuck = repair.repair(ctx, repair.load_floorplan())
         print(f"region_repair: {found} copy cells outside their stripe, {moved} moved back")
-        if os.environ.get("BLM_PLACEMENT"):
-            repair.write_placement(ctx, os.environ["BLM_PLACEMENT"])
-            print(f"region_repair: placement written to {os.environ['BLM_PLACEMENT']}")
-        for line in stuck:
-            print(f"region_repair: ERROR cannot move {line}")
-        if stuck:
-            sys.exit(1)
+    if os.environ.get("BLM_PLACEMENT"):
+        repair.write_placement(ctx, os.environ["BLM_PLACEMENT"])
+        print(f"region_repair: placement written to {os.environ['BLM_PLACEMENT']}")
+    for line in stuck:
+        print(f"region_repair: ERROR cannot move {line}")
+    if stuck:
+        sys.exit(1)
