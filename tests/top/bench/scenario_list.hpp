@@ -14,6 +14,7 @@ void protocol(Report& report);
 void protocol_reload(Report& report);
 void staging(Report& report);
 void domain_resets(Report& report);
+void phy_reset(Report& report);
 void timing_phase(Report& report);
 void upsets(Report& report);
 void drift(Report& report);

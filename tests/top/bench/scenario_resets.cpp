@@ -62,6 +62,10 @@ struct PortWatch {
       eth_reset_since = -1;
     }
 
+    // no domain reset resets the PHY
+    if (!top.phy_reset_n && phy_last) note("phy_reset_n fell");
+    phy_last = top.phy_reset_n;
+
     // a bridge access and the bridge's view of its domain, on ctrl_clk
     if (ctrl_edge && watched != kDomainCtrl) {
       const bool in_reset = probes.bridge_sees_reset(watched);
@@ -96,6 +100,7 @@ struct PortWatch {
   int64_t  ctrl_cycles = 0;
   Time     sample_reset_since = -1;
   Time     eth_reset_since = -1;
+  bool     phy_last = true;
   std::vector<std::string> violations;
 
   Domain   watched = kDomainCtrl;

@@ -129,6 +129,7 @@ int main(int argc, char** argv) {
       {"protocol_reload", true, protocol_reload},
       {"staging", true, staging},
       {"domain_resets", true, domain_resets},
+      {"phy_reset", true, phy_reset},
       {"timing_phase", true, timing_phase},
       {"upsets", true, upsets},
       {"drift", true, drift},
