@@ -270,8 +270,8 @@ The special cases are listed in the following table.
    * - Host write of 1 to ``TIMING_CONTROL``
      - The receiver drops the lock and measures again.
    * - Frame with a wrong CRC
-     - CRC error counted, frame sync dropped, the frame ignored, the window
-       cleared.
+     - CRC error counted, frame sync dropped, the frame ignored, and the
+       search goes on from the next byte.
    * - The two stored seconds values of a time frame differ at the marker
      - The seconds step on by one, as without a time frame.
    * - FIFO full
@@ -603,9 +603,16 @@ The tests and their results are listed in the following table.
        time frame and second marker, count 0 between -9.6 and +3.2 ns from
        the edge, beam dump, trigger event record, no CRC or framing error.
        Then a CRC error and resync, an upset of the CRC remainder out of
-       frame sync that hides frames until the clear after 16 bytes, the
-       free-running second, ``unsync`` without PLL_M, and lock loss and
-       return of the stream.
+       frame sync after which the time frames are found, the free-running
+       second, ``unsync`` without PLL_M, and lock loss and return of the
+       stream.
+   * - ``tests/unit/trigger_search``
+     - A damaged frame at the first lock, and two damaged frames in a row in
+       frame sync, each followed by a time frame and a second marker: the
+       seconds of the time frame are loaded.
+   * - ``tests/unit/trigger_dropout``
+     - One missing edge after a marker has set frame sync, with 0 to 15
+       stray bytes before it: the lock holds and the next marker is decoded.
    * - ``tests/unit/trigger_coincidence``
      - Registers (reset values, range checks, read-only, unknown and
        outside addresses). Five rounds of random over flags, host and

@@ -296,38 +296,31 @@ module timing_receiver
   // The fields are read straight from the frame window, which holds still
   // for at least 20 cycles after a byte.
   //
-  // The CRC check uses the remainder of the window, kept byte by byte. An
-  // upset in the window or the remainder would stay in the remainder, so
-  // both are cleared after a CRC error and after 16 bytes out of frame sync.
-  // Every frame that starts after the clear is found again.
+  // The CRC remainder is computed from the whole new window at every byte
+  // and is never carried from byte to byte, so an upset in the window or the
+  // remainder is gone once its byte has left the window. The window is never
+  // cleared, and out of frame sync every frame is found.
   localparam logic [15:0] FRAME_REMAINDER = crc_frame_remainder();
 
   logic [7:0]  byte_register = '0;
   logic [63:0] frame_window = '0;
   logic [15:0] remainder = '0;
-  logic [3:0]  search_bytes = '0;
   logic        crc_ok = 1'b0;
   logic        type_time = 1'b0;
   logic        type_event = 1'b0;
   logic [2:0]  codes;
-  logic        frame_check, crc_error, flush;
+  logic        frame_check, crc_error;
 
   assign frame_check = check_delay[1];
   assign crc_error = frame_check && voted.frame_synced && voted.frame_count == 3'd7 && !crc_ok;
-  assign flush = crc_error || (byte_done && !voted.frame_synced && search_bytes == 4'd15);
 
   always_ff @(posedge clk) begin
     if (bit_strobe && edge_ok && uart_state == UART_DATA)
       byte_register <= {byte_register[6:0], bit_value};
 
-    if (flush) begin
-      frame_window <= '0;
-      remainder <= '0;
-      search_bytes <= '0;
-    end else if (byte_done) begin
+    if (byte_done) begin
       frame_window <= {frame_window[55:0], byte_register};
-      remainder <= crc_window_step(remainder, byte_register, frame_window[63:56]);
-      search_bytes <= voted.frame_synced ? 4'd0 : search_bytes + 4'd1;
+      remainder <= crc_window_remainder({frame_window[55:0], byte_register});
     end
 
     if (check_delay[0]) begin

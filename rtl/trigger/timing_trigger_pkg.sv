@@ -165,7 +165,7 @@ package timing_trigger_pkg;
 
   // The frame window w(x) of eight bytes, first bit highest, holds a frame
   // with a correct CRC (initial value 0xFFFF) when w(x) mod P equals
-  // 0xFFFF x^48 mod P. The remainder follows the window byte by byte.
+  // 0xFFFF x^48 mod P.
   function automatic logic [15:0] crc_frame_remainder();
     logic [15:0] value;
     value = 16'hFFFF;
@@ -173,14 +173,11 @@ package timing_trigger_pkg;
     return value;
   endfunction
 
-  function automatic logic [15:0] crc_window_step(input logic [15:0] remainder, input logic [7:0] byte_in,
-                                                  input logic [7:0] byte_out);
-    logic [15:0] value, leaving;
-    value = remainder;
-    for (int i = 0; i < 8; i++) value = crc_times_x(value);
-    leaving = {8'd0, byte_out};
-    for (int i = 0; i < 64; i++) leaving = crc_times_x(leaving);
-    return value ^ {8'd0, byte_in} ^ leaving;
+  function automatic logic [15:0] crc_window_remainder(input logic [63:0] window);
+    logic [15:0] value;
+    value = '0;
+    for (int i = 63; i >= 0; i--) value = crc_times_x(value) ^ {15'd0, window[i]};
+    return value;
   endfunction
 
   // SECDED of the 29-bit RAM words: data bits of each check bit, and the

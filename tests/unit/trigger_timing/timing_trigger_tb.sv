@@ -509,9 +509,8 @@ module timing_trigger_tb;
     if (errors_after[15:0] != errors_before[15:0] + 1) fail($sformatf("CRC errors %0d, expected %0d", errors_after[15:0], errors_before[15:0] + 1));
     if (timestamp[63:32] != 8) fail($sformatf("seconds %0d errors_after the resync, expected 8", timestamp[63:32]));
 
-    // An upset in the CRC remainder out of frame sync hides the next frames
-    // until the clear after 16 bytes. Of three time frames the first is
-    // missed, the second cleared away, and the third is found.
+    // An upset in the CRC remainder out of frame sync must not hide the
+    // frames after it for good, so the last of three time frames is found.
     send_time(20, 1'b1);
     wait_stream_sent();
     dut.receiver_unit.remainder[3] = ~dut.receiver_unit.remainder[3];
