@@ -173,8 +173,8 @@ module capture_regs
   end
 
   // sample domain status, quasi-static
-  (* async_reg = "true" *) logic [31:0] sample_status_meta;
-  (* async_reg = "true" *) logic [31:0] sample_status_sync;
+  (* async_reg = "true" *) logic [31:0] sample_status_meta = '0;
+  (* async_reg = "true" *) logic [31:0] sample_status_sync = '0;
 
   always_ff @(posedge clk) begin
     sample_status_meta <= sample_status;

@@ -144,8 +144,8 @@ module capture_spi
   assign load = start_voted && !busy;
 
   // SDIO from the pad is asynchronous
-  (* async_reg = "true" *) logic sdio_meta;
-  (* async_reg = "true" *) logic sdio_in;
+  (* async_reg = "true" *) logic sdio_meta = 1'b0;
+  (* async_reg = "true" *) logic sdio_in   = 1'b0;
 
   always_ff @(posedge clk) begin
     sdio_meta <= sdio_pin;

@@ -581,8 +581,8 @@ module frame_buffer
   logic                          double_found;
   logic [3:0]                    doubles_read;
   logic [3:0]                    doubles_gray;
-  (* async_reg = "true" *) logic [3:0] doubles_meta;
-  (* async_reg = "true" *) logic [3:0] doubles_synced;
+  (* async_reg = "true" *) logic [3:0] doubles_meta = '0;
+  (* async_reg = "true" *) logic [3:0] doubles_synced = '0;
   logic [3:0]                    doubles_seen;
   logic [FRAME_COUNT_BITS-1:0]   applied;
   logic [FRAME_COUNT_BITS-1:0]   discarded;

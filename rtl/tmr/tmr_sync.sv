@@ -13,8 +13,10 @@ module tmr_sync_copy #(
   output logic [WIDTH-1:0] q
 );
 
-  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
-  (* async_reg = "true" *) logic [WIDTH-1:0] stable;
+  // The start value matters where the reset is tied off, as on the PLL lock
+  // lines: the flops must not show a lock that then goes away.
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta = {WIDTH{RESET_VALUE}};
+  (* async_reg = "true" *) logic [WIDTH-1:0] stable = {WIDTH{RESET_VALUE}};
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
