@@ -584,11 +584,16 @@ module net_rx
 
   // Incremental update for the type change from 8 to 0. The end-around
   // carry is added a cycle later, long before the header words are written.
+  // A folded sum of 0xFFFF gives 0xFFFF, not 0x0000, because only 0xFFFF
+  // verifies when the rest of the message is all zero.
   logic [16:0] reply_sum;
+  logic [15:0] reply_folded;
+
+  assign reply_folded = reply_sum[15:0] + 16'(reply_sum[16]);
 
   always_ff @(posedge clk) begin
     reply_sum      <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
-    reply_checksum <= ~(reply_sum[15:0] + 16'(reply_sum[16]));
+    reply_checksum <= (reply_folded == 16'hFFFF) ? 16'hFFFF : ~reply_folded;
   end
 
   // The peer fields are stable from step 5 and registered, so the word
