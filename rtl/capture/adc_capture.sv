@@ -41,6 +41,7 @@ module adc_capture
 
   // status
   output logic                aligned,        // sclk domain
+  output logic [2:0]          aligned_status, // sclk domain, one flop per copy
   output logic                alarm           // sample_clk domain
 );
 
@@ -96,6 +97,7 @@ module adc_capture
   logic [7:0]               spi_read_data;
   logic [2:0]               toggle [3];
   logic [31:0]              sample_status;
+  logic [31:0]              sample_status_voted;
   logic [2:0]               fetch_request;
   logic                     fetch_done;
   logic                     fetch_used;
@@ -171,6 +173,9 @@ module adc_capture
   tmr_vote #(.WIDTH(1)) aligned_vote (
     .a(write_aligned[0]), .b(write_aligned[1]), .c(write_aligned[2]), .q(aligned));
 
+  // status crossing to ctrl_clk, from flops because each decode can glitch
+  always_ff @(posedge sclk) aligned_status <= write_aligned;
+
   // gearbox and buffer write
   logic [ADC_CHANNELS-1:0][BUFFER_ENTRIES-1:0][15:0] xfer_entry;
   logic [BUFFER_ENTRIES-1:0]                         xfer_valid;
@@ -201,7 +206,10 @@ module adc_capture
     .sample_clk, .sample_clk_q, .reset(sample_reset), .marker,
     .control_sclk(phase_control), .toggle_sclk(read_toggle), .xfer_entry, .xfer_valid,
     .started_write, .started,
-    .sample_data, .sample_residue, .sample_valid, .alarm, .status(sample_status));
+    .sample_data, .sample_residue, .sample_valid, .alarm, .status(sample_status_voted));
+
+  // The status crosses to sclk from flops, because its fields are votes.
+  always_ff @(posedge sample_clk) sample_status <= sample_status_voted;
 
   capture_start clock_start (
     .clk(sample_clk), .reset(sample_reset), .started, .alive_sclk(alive_count[1]),

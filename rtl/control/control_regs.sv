@@ -28,9 +28,9 @@ module control_regs
   input  logic [15:0]          store_errors,
 
   // status from other domains, asynchronous
-  input  logic                 adc_a_aligned,
-  input  logic                 adc_b_aligned,
-  input  logic                 timing_unsync,
+  input  logic [2:0]           adc_a_aligned,
+  input  logic [2:0]           adc_b_aligned,
+  input  logic [2:0]           timing_unsync,
 
   // host reset and reference setting
   output logic                 host_reset,
@@ -94,9 +94,9 @@ module control_regs
   logic                clock_ok_voted;
   logic [MONITORS-1:0] frequency_voted;
 
-  assign status_raw = '{{timing_unsync, adc_b_aligned, adc_a_aligned},
-                        {timing_unsync, adc_b_aligned, adc_a_aligned},
-                        {timing_unsync, adc_b_aligned, adc_a_aligned}};
+  assign status_raw = '{{timing_unsync[0], adc_b_aligned[0], adc_a_aligned[0]},
+                        {timing_unsync[1], adc_b_aligned[1], adc_a_aligned[1]},
+                        {timing_unsync[2], adc_b_aligned[2], adc_a_aligned[2]}};
 
   tmr_sync #(.WIDTH(3)) status_sync (.clk, .reset, .d(status_raw), .q(status_seen));
 

@@ -78,9 +78,9 @@ module control_top
 
   // status
   input  logic [2:0]    clock_ok,            // sample_clk monitor flags, ctrl_clk
-  input  logic          adc_a_aligned,       // asynchronous
-  input  logic          adc_b_aligned,       // asynchronous
-  input  logic          timing_unsync,       // asynchronous
+  input  logic [2:0]    adc_a_aligned,       // asynchronous, one per copy
+  input  logic [2:0]    adc_b_aligned,       // asynchronous, one per copy
+  input  logic [2:0]    timing_unsync,       // asynchronous, one per copy
   input  logic [15:0]   boot_count
 );
 

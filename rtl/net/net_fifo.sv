@@ -115,8 +115,6 @@ module net_fifo_read_copy
   assign voted     = (state & other_1) | (state & other_2) | (other_1 & other_2);
   assign available = voted.slot != from_gray(write_gray);
   assign ready     = (voted.mode == READ_RUN) && (voted.packet == PACKET_WAIT);
-  assign alive     = (voted.mode != READ_CLEAR);
-  assign cleared   = (voted.mode == READ_READY);
 
   always_comb begin
     next = voted;
@@ -176,6 +174,18 @@ module net_fifo_read_copy
   always_ff @(posedge clk or posedge reset)
     if (reset) state <= '0;
     else       state <= next;
+
+  // The flags cross to the writer, so they are decoded from the next mode
+  // and registered. A decode of the mode itself could glitch, as READY to
+  // RUN and FINISH to DRAIN change more than one bit.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      alive   <= 1'b0;
+      cleared <= 1'b0;
+    end else begin
+      alive   <= next.mode != READ_CLEAR;
+      cleared <= next.mode == READ_READY;
+    end
 
 endmodule
 

@@ -108,6 +108,7 @@ module blm_top
 
   logic [2:0] clock_ok;
   logic       adc_a_aligned, adc_b_aligned, adc_a_alarm, adc_b_alarm, timing_unsync;
+  logic [2:0] adc_a_aligned_status, adc_b_aligned_status, timing_unsync_status;
 
   control_top control (
     .ctrl_clk, .sample_clk, .sample_clk_q, .eth_tx_clk, .eth_rx_clk, .sdram_clk(sdram_clk_int),
@@ -124,7 +125,8 @@ module blm_top
     .sdram_reg_valid, .sdram_reg_request, .sdram_reg_ready(1'b0), .sdram_reg_response('0),
     .adc_a_reg_valid, .adc_a_reg_request, .adc_a_reg_ready, .adc_a_reg_response,
     .adc_b_reg_valid, .adc_b_reg_request, .adc_b_reg_ready, .adc_b_reg_response,
-    .clock_ok, .adc_a_aligned, .adc_b_aligned, .timing_unsync,
+    .clock_ok, .adc_a_aligned(adc_a_aligned_status), .adc_b_aligned(adc_b_aligned_status),
+    .timing_unsync(timing_unsync_status),
     .boot_count(16'd0)
   );
 
@@ -155,7 +157,7 @@ module blm_top
     .reg_valid(adc_a_reg_valid), .reg_request(adc_a_reg_request),
     .reg_ready(adc_a_reg_ready), .reg_response(adc_a_reg_response),
     .sample_data(adc_a_samples), .sample_residue(adc_a_residues), .sample_valid(adc_a_valid),
-    .aligned(adc_a_aligned), .alarm(adc_a_alarm)
+    .aligned(adc_a_aligned), .aligned_status(adc_a_aligned_status), .alarm(adc_a_alarm)
   );
 
   adc_capture capture_b (
@@ -166,7 +168,7 @@ module blm_top
     .reg_valid(adc_b_reg_valid), .reg_request(adc_b_request_local),
     .reg_ready(adc_b_reg_ready), .reg_response(adc_b_reg_response),
     .sample_data(adc_b_samples), .sample_residue(adc_b_residues), .sample_valid(adc_b_valid),
-    .aligned(adc_b_aligned), .alarm(adc_b_alarm)
+    .aligned(adc_b_aligned), .aligned_status(adc_b_aligned_status), .alarm(adc_b_alarm)
   );
 
   assign adc_a_spi_sdio = adc_a_sdio_oe ? adc_a_sdio_out : 1'bz;
@@ -246,7 +248,7 @@ module blm_top
     .sample_clk, .sample_clk_q, .reset(sample_reset), .timing,
     .machine_selected(sample_machine_selected), .trigger_in,
     .over, .armed(capture_armed), .trigger, .trigger_out, .timestamp,
-    .unsync(timing_unsync), .decim_strobe, .beam_dump,
+    .unsync(timing_unsync), .unsync_status(timing_unsync_status), .decim_strobe, .beam_dump,
     .trigger_info_valid, .trigger_info, .trigger_info_pop,
     .reg_valid(sample_reg_valid), .reg_request(sample_reg_request),
     .reg_ready(trigger_ready), .reg_response(trigger_response)
@@ -300,13 +302,12 @@ module blm_top
     .reg_ready(eth_reg_ready), .reg_response(eth_reg_response)
   );
 
-  // PHY management is not used; the PHY leaves reset with the transmit domain
-  assign phy_mdc  = 1'b0;
-  assign phy_mdio = 1'bz;
-
-  always_ff @(posedge eth_tx_clk or posedge eth_tx_reset[0])
-    if (eth_tx_reset[0]) phy_reset_n <= 1'b0;
-    else                 phy_reset_n <= 1'b1;
+  // PHY management is not used. The PHY is held in reset by the board while
+  // the device configures and is never reset by a domain reset, because a
+  // PHY reset renegotiates the link and takes the card off the network.
+  assign phy_mdc     = 1'b0;
+  assign phy_mdio    = 1'bz;
+  assign phy_reset_n = 1'b1;
 
   // --------------------------------------------------------------------------
   // Outputs whose consumers, the recorder and the boot control, are not built

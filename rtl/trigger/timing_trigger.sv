@@ -22,6 +22,7 @@ module timing_trigger
   output logic                     trigger_out,
   output logic [63:0]              timestamp,
   output logic                     unsync,
+  output logic [2:0]               unsync_status,
   output logic                     decim_strobe,
   output logic                     beam_dump,
   output logic                     trigger_info_valid,
@@ -171,6 +172,10 @@ module timing_trigger
   end
 
   tmr_vote #(.WIDTH(1)) unsync_vote (.a(unsync_copies[0]), .b(unsync_copies[1]), .c(unsync_copies[2]), .q(unsync));
+
+  // The status crossing to ctrl_clk takes one flop per copy, because the
+  // decode of each copy can glitch.
+  always_ff @(posedge sample_clk) unsync_status <= unsync_copies;
   tmr_vote #(.WIDTH(1)) dump_vote (.a(dump_copies[0]), .b(dump_copies[1]), .c(dump_copies[2]), .q(beam_dump));
 
   // count modulo 80 from the count modulo 16 and the kept count modulo 5

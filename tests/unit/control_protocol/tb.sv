@@ -64,7 +64,7 @@ module tb;
     .sdram_reg_valid, .sdram_reg_request, .sdram_reg_ready(1'b0), .sdram_reg_response('0),
     .adc_a_reg_valid, .adc_a_reg_request, .adc_a_reg_ready(1'b0), .adc_a_reg_response('0),
     .adc_b_reg_valid, .adc_b_reg_request, .adc_b_reg_ready(1'b0), .adc_b_reg_response('0),
-    .clock_ok(3'b111), .adc_a_aligned(1'b0), .adc_b_aligned(1'b0), .timing_unsync(1'b1), .boot_count);
+    .clock_ok(3'b111), .adc_a_aligned({3{1'b0}}), .adc_b_aligned({3{1'b0}}), .timing_unsync({3{1'b1}}), .boot_count);
 
   sample_unit unit (
     .clk(sample_clk), .reset(sample_reset[0]), .reg_valid(sample_reg_valid), .reg_request(sample_reg_request),

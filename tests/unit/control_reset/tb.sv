@@ -78,7 +78,7 @@ module tb;
     .reg_ready(local_ready), .reg_response(local_response),
     .boot_count(16'h1234), .reset_count, .locks, .hold, .clock_ok(3'b111), .frequency_ok, .reading,
     .store_errors(16'h0201),
-    .adc_a_aligned(1'b1), .adc_b_aligned(1'b0), .timing_unsync(1'b1),
+    .adc_a_aligned({3{1'b1}}), .adc_b_aligned({3{1'b0}}), .timing_unsync({3{1'b1}}),
     .host_reset, .host_mask, .machine_select);
 
   // ==========================================================================
