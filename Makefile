@@ -63,7 +63,8 @@ pack: build/synth/$(TOP).json
 # packing, uses router1 and is congestion driven unless ROUTE_OPTIONS says
 # otherwise (scripts/route_prep.py gives the reason). A route that has not converged
 # after PNR_TIMEOUT seconds fails the stage. The pre-route step writes the
-# placement, so a failed route still gets its placement picture.
+# repaired placement, so a failed route still gets its placement picture and
+# its region check.
 # REGIONS=off places without the region script and skips the repair and the
 # region check, for the routes that the regions do not yet allow.
 PNR_TIMEOUT  ?= 10800
@@ -89,6 +90,7 @@ $(PNR_DIR)/$(TOP).config: $(PNR_DIR)/placed.json $(LPF) scripts/route_prep.py sc
 	    --log $(@D)/route.log; \
 	status=$$?; \
 	if [ -f $(@D)/placement.tsv ]; then python3 scripts/placement_png.py $(@D)/placement.tsv $(@D)/placement.png; fi; \
+	$(if $(REGION_SCRIPT),python3 tests/unit/regions_place/check_regions.py $(@D)/route_input.json $(@D)/placement.tsv || status=1;) \
 	exit $$status
 	python3 scripts/check_globals.py $(@D)/route.log $(@D)/routed.json
 	$(if $(REGION_SCRIPT),python3 tests/unit/regions_place/check_regions.py $(@D)/routed.json)

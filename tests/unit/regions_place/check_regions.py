@@ -57,8 +57,8 @@ def chain_members(cells, floorplan):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_regions.py PLACED_JSON")
+    if len(sys.argv) not in (2, 3):
+        print("usage: check_regions.py PLACED_JSON [PLACEMENT_TSV]")
         return 2
     floorplan = load_floorplan()
     try:
@@ -68,6 +68,23 @@ def main():
     except (OSError, ValueError, KeyError, StopIteration) as error:
         print(f"check_regions: cannot read {sys.argv[1]}: {error}")
         return 1
+
+    # The routing run's pre-route step writes the repaired placement, which
+    # replaces the placement of the netlist when a route does not finish.
+    if len(sys.argv) == 3:
+        try:
+            lines = Path(sys.argv[2]).read_text().splitlines()
+        except OSError as error:
+            print(f"check_regions: cannot read {sys.argv[2]}: {error}")
+            return 1
+        placed = dict(line.split("\t", 1) for line in lines if "\t" in line)
+        missing = [name for name in cells if name not in placed]
+        if len(placed) != len(lines) or missing:
+            print(f"check_regions: {sys.argv[2]} does not match the netlist "
+                  f"({len(lines) - len(placed)} unparsed lines, {len(missing)} cells missing)")
+            return 1
+        for name, cell in cells.items():
+            cell.setdefault("attributes", {})["NEXTPNR_BEL"] = placed[name]
 
     counts = {}
     tiles = {}
