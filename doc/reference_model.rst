@@ -436,6 +436,12 @@ scenarios are listed in the following table.
        values of Specification 3.4, kept settings, the other ADC aligned, no
        phase alarm. Long form: ADC A held in reset by its stopped bit clock,
        status 2 in the reset and an access in the first cycle after it
+   * - ``phy_reset``
+     - yes
+     - ``phy_reset_n`` high from the first ``eth_tx_clk`` edges after
+       configuration, through an eth domain reset and a PLL_SYS lock loss,
+       with the session field and ``RESET_COUNT`` 0 after the first ARP
+       answer
    * - ``timing_phase``
      - yes
      - 16 stream phases 1.5625 ns apart with 20 ps of edge jitter, each set

@@ -899,6 +899,11 @@ named in its ``run`` script.
        every register, frequency readings, host resets held back by the
        engine and for 16 cycles, reset count, PLL_SYS and PLL_L loss, PLL_M
        selected and unlocked, settings kept through a ``ctrl`` reset
+   * - ``tests/unit/control_startstate``
+     - from configuration with both PLLs locking, in Icarus with unknown
+       start values and in Verilator with 24 random start states: the
+       sequencer never sees an unknown lock, every domain is released once,
+       and the reset count, ``RESET_COUNT`` and the session field are 0
    * - ``tests/unit/control_protocol``
      - through ``control_top`` with a network and domain stand-in: open,
        execute, replay, sequence errors, unknown sessions, stop at the first
