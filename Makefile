@@ -64,7 +64,8 @@ pack: build/synth/$(TOP).json
 # otherwise (scripts/route_prep.py gives the reason). A route that has not converged
 # after PNR_TIMEOUT seconds fails the stage. The pre-route step writes the
 # repaired placement, so a failed route still gets its placement picture and
-# its region check.
+# its region check. A clock below its target also fails the routing run, and
+# the global-line and crossing checks then still read the routed netlist.
 # REGIONS=off places without the region script and skips the repair and the
 # region check, for the routes that the regions do not yet allow.
 PNR_TIMEOUT  ?= 10800
@@ -83,7 +84,8 @@ $(PNR_DIR)/placed.json: build/synth/$(TOP).json $(LPF) $(REGION_SCRIPT)
 $(PNR_DIR)/$(TOP).config: $(PNR_DIR)/placed.json $(LPF) scripts/route_prep.py scripts/route_setup.py scripts/region_repair.py
 	python3 scripts/route_prep.py $< $(@D)/route_input.json $(ROUTE_OPTIONS)
 	BLM_PLACE_LOG=$(@D)/place.log BLM_PLACEMENT=$(@D)/placement.tsv BLM_REGIONS=$(REGIONS) \
-	python3 scripts/stage.py route_$(RUN_NAME) $@ --inputs $(@D)/route_input.json $(filter-out $<,$^) -- \
+	python3 scripts/stage.py route_$(RUN_NAME) $@ $(@D)/routed.json $(@D)/report.json \
+	  --inputs $(@D)/route_input.json $(filter-out $<,$^) -- \
 	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(@D)/route_input.json --lpf $(LPF) --no-pack --no-place \
 	    --pre-route scripts/route_setup.py \
 	    --textcfg $@ --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json \
@@ -91,10 +93,13 @@ $(PNR_DIR)/$(TOP).config: $(PNR_DIR)/placed.json $(LPF) scripts/route_prep.py sc
 	status=$$?; \
 	if [ -f $(@D)/placement.tsv ]; then python3 scripts/placement_png.py $(@D)/placement.tsv $(@D)/placement.png; fi; \
 	$(if $(REGION_SCRIPT),python3 tests/unit/regions_place/check_regions.py $(@D)/route_input.json $(@D)/placement.tsv || status=1;) \
+	if [ -f $(@D)/routed.json ] && [ -f $(@D)/report.json ]; then \
+	  python3 scripts/check_globals.py $(@D)/route.log $(@D)/routed.json || status=1; \
+	  python3 scripts/check_crossings.py $(@D)/report.json $(@D)/routed.json || status=1; \
+	else \
+	  echo "no routed netlist: global-line and crossing checks not run"; status=1; \
+	fi; \
 	exit $$status
-	python3 scripts/check_globals.py $(@D)/route.log $(@D)/routed.json
-	$(if $(REGION_SCRIPT),python3 tests/unit/regions_place/check_regions.py $(@D)/routed.json)
-	python3 scripts/check_crossings.py $(@D)/report.json $(@D)/routed.json
 
 pnr: $(PNR_DIR)/$(TOP).config
 

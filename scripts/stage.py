@@ -33,7 +33,10 @@ def main():
         print(f"{name}: inputs unchanged, kept")
         return 0
 
+    # Outputs of an earlier run must not pass for those of a failed one.
     stamp.unlink(missing_ok=True)
+    for output in outputs:
+        Path(output).unlink(missing_ok=True)
     result = subprocess.run(command)
     if result.returncode == 0:
         stamp.write_text(digest.hexdigest())
