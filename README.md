@@ -38,7 +38,7 @@ Other targets:
 | `make synth` | every unit synthesized alone in parallel, then linked (`flow/synth_units.py`) |
 | `make copies` | three copies of every protected block in the netlist, protected flop list |
 | `make pack` | nextpnr-ecp5 packing with the pin constraints |
-| `make pnr SEED=n` | placement run with the region script, routing run with the repair (router1), then the global-line, region and crossing checks and a placement picture |
+| `make pnr SEED=n` | placement run with the region script, routing run with the repair (router1), then the region, global-line and crossing checks and a placement picture; `REGIONS=off` places without the region script |
 | `make full` | synthesis, copy check, four seeds side by side and their summary |
 | `make model` | the Murphi models of the register protocol and the capture slots |
 | `make faults` | the planted-fault table `tests/faults/faults.csv` |
@@ -49,10 +49,10 @@ Other targets:
 
 This section is rewritten with every landing. Figures name the commit and run
 they come from. `make test`, the command that `.ci/run` calls, on a clean
-clone of commit 2d5705b with an empty home gave 69 passed and 1 failed in 13
+clone of commit ec63fcc with an empty home gave 75 passed and 1 failed in 12
 minutes on this machine, the failure being the known miss
-`top/protocol_reload` listed below. Later commits of this landing change
-documents only.
+`top/protocol_reload` listed below. Later commits of this landing change the
+place-and-route target, which `make test` does not run, and documents only.
 
 ### Met
 
@@ -65,20 +65,23 @@ documents only.
 | Domain resets | each domain reset alone in traffic, an access in the first cycle after it, no phase alarm from an ADC reset, permit dropped and re-armed around a `ctrl_clk` reset | `top/domain_resets` |
 | Register protocol | every Murphi counterexample replayed, a 65-operation request answered with status 3 | `top/protocol`, `unit/net_longrequest` |
 | Channel apply | every sample meets one whole set of settings at any cycle offset of an apply | `unit/channel_applymix` |
-| Three copies of every protected block survive synthesis | 145 protected blocks, 19,836 protected flops in the linked netlist | `make copies` at commit fb910c3 |
+| Three copies of every protected block survive synthesis | 145 protected blocks, 19,854 protected flops in the linked netlist | `make copies` at commit 24773eb |
+| Every single upset in protected state masked | each of the 19,854 protected flops flipped once in traffic, every flip masked | `make faultinj` at commit 24773eb, runs/2026-12-23-full-pnr-4.md, section 3 |
+| Synchronizer inputs | every synchronizer's first stage is fed by a flop of the launching clock or a port, with listed exceptions | `unit/sync_inputs` |
+| Reset count at configuration | 0 in four-state simulation and on 24 random start states | `unit/control_startstate` |
 | Protocol models | both Murphi models pass; every planted-bug variant fails | `make model`, runs/model.md |
-| Every clock on a global line | 14 clocks, the 8 that reach block RAM or a DCSC on lines 0 to 7, also after the routing run reloads the placement | `scripts/check_globals.py`, runs/2026-12-22-full-pnr-3.md |
-| Complete route of the whole image, without the regions | runs Q1 and Q2 (netlist of commit fb910c3, static placer seed 2, router1 congestion and timing driven): routed in 13 and 26 minutes, all 14 clocks on their global lines, the configuration packs with `ecppack` | runs/2026-12-22-full-pnr-3.md, section 1 |
-| Routed clock crossings, without the regions | run Q1: the 27 rows of the crossing table (Specification, section 2.4) read, 23 crossing clock pairs checked, none unlisted and no bound exceeded; the permit row is met only to the I/O cell input (9.96 ns against 10 ns to the pad) | `scripts/check_crossings.py`, `unit/crossings_check`, runs/2026-12-22-full-pnr-3.md |
-| Placement with the three regions | three bands of 9- and 10-row stripes, netlist of commit fb910c3, seeds 1, 3 and 4: the repair moved 1,527, 1,304 and 1,416 stray copy cells back, after which none is outside its stripe and no two copies are closer than 2 rows (the 1,068 carry cells that nextpnr inserts into copy chains included) | `check_regions.py` on the repaired placements, `unit/regions_place`, runs/2026-12-22-full-pnr-3.md |
+| Every clock on a global line | 14 clocks, the 8 that reach block RAM or a DCSC on lines 0 to 7, also after the routing run reloads the placement | `scripts/check_globals.py`, runs/2026-12-23-full-pnr-4.md |
+| Complete route of the whole image, without the regions | netlist of commit 24773eb, static placer, router1 timing driven (`make pnr REGIONS=off`): seeds 1, 2 and 4 routed in 22, 70 and 19 minutes, all 14 clocks on their global lines, the configuration of seed 4 packs with `ecppack` | runs/2026-12-23-full-pnr-4.md, section 1 |
+| Routed clock crossings, without the regions | seeds 1 and 2 of the netlist of commit 24773eb: the 27 rows of the crossing table (Specification, section 2.4) read, 23 crossing clock pairs checked, none unlisted and no bound exceeded; the permit row is met only to the I/O cell input (7.73 and 9.66 ns against 10 ns to the pad) | `scripts/check_crossings.py`, `unit/crossings_check`, runs/2026-12-23-full-pnr-4.md |
+| Placement with the three regions | three bands of 9- and 10-row stripes, netlist of commit 24773eb, seeds 1 to 4: the repair moved 1,465, 1,549, 1,506 and 1,575 stray copy cells back, after which none is outside its stripe and no two copies are closer than 2 rows (the 1,068 carry cells that nextpnr inserts into copy chains included) | `check_regions.py` on the repaired placements, `unit/regions_place`, runs/2026-12-23-full-pnr-4.md, section 2 |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Place and route of the whole image with the regions | placed in three bands and repaired on seeds 1, 3 and 4 (seed 2 was still legalising after 51 minutes); router1 had routed 66,000 to 77,000 of about 278,600 arcs after 40 to 60 minutes and was stopped, so no route with the regions exists (see "Place and route" below) |
-| Clock targets on the routed image | runs N1, Q2 and N4 (seeds 1, 2 and 4, without regions, routed timing driven): `sample_clk` 75.3 to 78.6 MHz against 80, `adc_a_sclk` 98.3 to 114.0 against 140, `eth_tx_clk` 103.2 to 105.8 against 125 missed on every seed; `adc_b_sclk`, `eth_rx_clk`, `ctrl_clk`, `sdram_clk` and `sample_clk_q` met. On seed 4 one crossing (frame buffer reset request into `eth_tx_clk`, 8.06 ns against 8.0) exceeds its bound. Hold is not reported by nextpnr 0.11 and is not checked |
-| LUT use | 62,729 LUT4 sites (50,823 LUT4 and 5,953 CCU2C), 75.0% of 83,640, at commit fb910c3; 65,533 TRELLIS_COMB after packing (78%); 44,801 flops, 109 DP16KD, 96 MULT18X18D. The requirements' unit table totals 50,000; 71,833 LUT4 (85.9%) projected with the recorder and boot control, against the 80% limit (Specification, section 4.5) |
+| Place and route of the whole image with the regions | placed in three bands and repaired on seeds 1 to 4 (netlist of commit 24773eb); router1 had routed 61,000 to 75,000 of 278,590 arcs after about 20 minutes, at 10 to 26 s for each further 1,000, and the runs were stopped at 90 minutes, so no route with the regions exists (see "Place and route" below) |
+| Clock targets on the routed image | netlist of commit 24773eb, without regions, routed timing driven, seeds 1, 2 and 4 (seed 3 unfinished): `adc_a_sclk` 111.8, 133.0 and 112.4 MHz against 140 and `eth_tx_clk` 112.9, 95.9 and 103.6 against 125 missed on every seed; `sample_clk` met on seeds 1 and 2 (84.4 and 80.2 MHz) and missed on seed 4 (79.5); `adc_b_sclk`, `eth_rx_clk`, `ctrl_clk`, `sdram_clk` and `sample_clk_q` met. On seed 4 the timing stream reaches its four capture flops with a spread of 0.94 ns against 0.50 ns, so the crossing check fails that route. Hold is not reported by nextpnr 0.11 and is not checked |
+| LUT use | 62,748 LUT4 sites (50,842 LUT4 and 5,953 CCU2C), 75.0% of 83,640, at commit 24773eb; 65,552 TRELLIS_COMB after packing (78%); 44,887 flops, 109 DP16KD, 96 MULT18X18D. The requirements' unit table totals 50,000; 71,833 LUT4 (85.9%) projected with the recorder and boot control at commit fb910c3, against the 80% limit (Specification, section 4.5) |
 | Post-mortem recorder and SDRAM controller | not built; pins held idle (`sdram_clk` and `sdram_cke` low, `sdram_cs_n` high, data tri-stated) |
 | Flash, trial boot, golden fallback, reload, SEDGA | not built; `flash_csn` high, `reload_n` high, boot count tied to 0 |
 | Automatic switch to the local oscillator on reference loss | not built; the host selects the reference |
@@ -93,101 +96,138 @@ tests in `tests/unit/` were written together with their units; each of them
 was run once with a planted wrong expectation (`PLANT=1` or `+plant`) and
 failed. The Murphi models (`make model`) were checked before the slot
 controller and the protocol engine were written, and their counterexamples
-are replayed from `tests/cases/`. The fault-injection run (`make faultinj`,
-runs/fault_injection.md) flipped each of the 19,836 protected flops of the
-netlist of commit fb910c3 once during traffic, and every flip was masked; the
-short form flips 300 of them in `make test`. The planted-fault
+are replayed from `tests/cases/`; `make model` and its planted-bug variants
+were run again at commit 24773eb with the same results. The fault-injection
+run (`make faultinj`, method in runs/fault_injection.md) flipped each of the
+19,854 protected flops of the netlist of commit 24773eb once during traffic,
+and every flip was masked (runs/2026-12-23-full-pnr-4.md, section 3); the
+short form flips 300 of them in `make test`. The tests of the timing frame
+search, the echo checksum, the reset count at configuration, the PHY reset
+and the synchronizer inputs (`unit/trigger_search`, `unit/trigger_dropout`,
+`unit/net_echo_sum`, `unit/control_startstate`, `top/phy_reset`,
+`unit/sync_inputs`) were written from the documents before the RTL was
+changed, and each failed on the RTL before its change. The planted-fault
 table `tests/faults/faults.csv` holds eight drawn faults: five are caught (two
 in the permit RTL, one in the pin table, two in the synthesis flow), and three
 are listed as equivalent with the reason in the table.
 
 ### Place and route
 
-runs/2026-12-22-full-pnr-3.md records the runs of this landing. Placement and
-routing are now two nextpnr runs, so the routing run can use another router
-and other settings than the timing-driven placement (`make pnr`). router2
-brought the overused wires down to 3,877 to 6,556 and then oscillated on every
-placement, timing driven or not, so the plateau of the earlier runs was not
-its criticality weighting. router1 finished the seed 2 placement without
-regions in 13 minutes (run Q1), the first complete route of the image, and
-its configuration packs.
+runs/2026-12-23-full-pnr-4.md records the runs of this landing, on the
+netlist of commit 24773eb, and runs/2026-12-22-full-pnr-3.md those before it.
+Placement and routing are two nextpnr runs, so the routing run can use another
+router and other settings than the timing-driven placement (`make pnr`, and
+`make pnr REGIONS=off` without the region script). router2 brings the
+overused wires down to a few thousand and then oscillates on every placement,
+so the routing run uses router1. Without regions, seeds 1, 2 and 4 routed timing
+driven in 22, 70 and 19 minutes, and seed 3 did not finish in the session.
+Seeds 1 and 2 meet `sample_clk` (84.4 and 80.2 MHz), the first routes of the
+image that do, and seed 4 misses it by 0.6 MHz.
 
 With the regions the route does not finish. The sample path had filled 96% of
 the lower band of the first floorplan, and its 15-row stripes more than
 doubled the vertical wire length of the placement (221,758 to 609,201 tiles),
 mostly in the channel banks and the channel datapath. The copies now lie in
 three bands of 9- and 10-row stripes, which cut the vertical length by a
-quarter and still legalise (runs/2026-12-22-placement-three-bands.png shows
-seed 1). On them router1 had routed 66,000 to 77,000 of about 278,600 arcs
-after 40 to 60 minutes on three seeds, slowing all the time, and router2
-levelled out above 70,000 overused wires. Stripes of 6 or 7 rows could not be
-placed: the static placer did not finish legalising, the heap placer stranded
-259 copy cells, and copies bound beforehand made nextpnr stop with an
-assertion in its refinement.
+quarter and legalise on all four seeds
+(runs/2026-12-22-placement-three-bands.png shows seed 1). On them router1 had
+routed 61,000 to 75,000 of 278,590 arcs after about 20 minutes on four seeds,
+slowing all the time, and router2 levelled out above 70,000 overused wires.
+Stripes of 6 or 7 rows could not be placed: the static placer did not finish
+legalising, the heap placer stranded 259 copy cells, and copies bound
+beforehand made nextpnr stop with an assertion in its refinement.
 
 ## Known issues
 
 - The full design does not route with the regions. On three bands of 9- and
-  10-row stripes router1 had routed about a quarter of the arcs after an
-  hour and was slowing, and router2 levelled out above 70,000 overused wires
-  (runs/2026-12-22-full-pnr-3.md). The regions double the vertical wire
-  length of the placement with three bands, and nearly triple it with two,
-  and the design is about 25% over the LUT total of the requirements' unit
-  table, mostly in the ADC captures (about 5,600 LUT4 each against 2,250),
-  `sample_regs` and the network unit. Three floorplan attempts (balanced
-  bands, thin stripes with three placers, three bands) did not give a route,
-  so the routing demand must come down, by area or by shorter vote wiring in
-  the channel banks.
-- The static placer's strict legalisation with the three bands did not
-  finish on seed 2 (51 minutes), where seeds 1, 3 and 4 took minutes.
+  10-row stripes router1 routes about a quarter of the arcs in 20 to 60
+  minutes and keeps slowing, and router2 levelled out above 70,000 overused
+  wires (runs/2026-12-22-full-pnr-3.md, runs/2026-12-23-full-pnr-4.md). The
+  regions double the vertical wire length of the placement with three bands,
+  and nearly triple it with two, and the design is about 25% over the LUT
+  total of the requirements' unit table, mostly in the ADC captures (about
+  5,600 LUT4 each against 2,250), `sample_regs` and the network unit. Three
+  floorplan attempts (balanced bands, thin stripes with three placers, three
+  bands) did not give a route, so the routing demand must come down, by area
+  or by shorter vote wiring in the channel banks.
+- The static placer's strict legalisation with the three bands once did not
+  finish on seed 2 (51 minutes, netlist of commit fb910c3). On the netlist of
+  commit 24773eb all four seeds legalised in 12 to 16 minutes, and the cause
+  of the earlier hang is not known.
 - Without the regions the image routes, but router2 never converges on it;
   only router1 does.
-- nextpnr leaves 1,100 to 1,700 copy cells outside their stripe on every
-  full placement. `scripts/region_repair.py` moves them back before routing,
-  swapping with datapath cells where a stripe is full, and the result is
-  checked, but it is a repair after the placer, not a placer guarantee.
-- On the routed image without regions `sample_clk`, `adc_a_sclk` and
-  `eth_tx_clk` miss their targets (run Q2), mostly on routing. The worst
-  paths show three causes. A channel's multipliers can be placed far from
-  the channel (71 columns in run Q1, and windows of DSP sites per channel
-  made the static placer fail to legalise, so no constraint ties them). The
-  ADC domains' reset synchronizers sit in the control unit and drive a whole
-  capture unit's reset across the device. The ADC lane bank's word select
-  takes five LUT levels. Out of context every unit meets its clock except
-  the ADC capture's `adc_x_sclk` (166 to 175 MHz against a 187 MHz goal).
-- `scripts/check_crossings.py` fails the route of seed 4 without regions
-  (run N4): the frame buffer's reset request from `sample_clk` reaches
-  `eth_tx_clk` in up to 8.06 ns against its 8.0 ns recovery bound. Nothing
-  holds that synchronizer near its destination.
+- nextpnr leaves 1,100 to 1,700 copy cells outside their stripe on every full
+  placement (1,465 to 1,575 on the four seeds of commit 24773eb).
+  `scripts/region_repair.py` moves them back before routing, swapping with
+  datapath cells where a stripe is full, and the result is checked, but it is
+  a repair after the placer, not a placer guarantee.
+- On the routed image without regions `adc_a_sclk` (111.8 to 133.0 MHz) and
+  `eth_tx_clk` (95.9 to 112.9 MHz) miss their targets on every seed, and
+  `sample_clk` on seed 4 (79.5 MHz), mostly on routing
+  (runs/2026-12-23-full-pnr-4.md). The best figures of any route so far are
+  133.0 MHz for `adc_a_sclk` (seed 2) and 112.9 MHz for `eth_tx_clk` (seed 1).
+  The causes in the worst paths have not been worked on yet. The ADC domains'
+  reset synchronizers sit in the control unit and drive a whole capture unit's
+  reset across the device (4.0 to 4.9 ns in one hop). The register bridge
+  request reaches the network unit's setting banks through 7.0 to 8.6 ns of
+  routing. A `sample_clk` register write can cross the device to a distant
+  copy of a setting bank, and a channel's multipliers can be placed far from
+  the channel (71 columns in run Q1 of the last record, and windows of DSP
+  sites per channel made the static placer fail to legalise, so no constraint
+  ties them). The ADC lane bank's word select takes five LUT levels. Out of
+  context the ADC capture's `adc_x_sclk` reaches 165 to 175 MHz against a 187
+  MHz goal and `net_core`'s `eth_tx_clk` 166.3 MHz against 167; the other
+  units meet their goals.
+- `scripts/check_crossings.py` fails the route of seed 4 without regions of
+  commit 24773eb: the timing stream reaches its four capture flops with a
+  spread of 0.94 ns against 0.50 ns, because nothing holds the four flops
+  together near the pad. On run N4 of the last record it failed on the frame
+  buffer's reset request into `eth_tx_clk` (8.06 ns against 8.0 ns), which
+  reaches 7.31 and 7.41 ns on seeds 1 and 4 now. Nothing holds either near its
+  destination.
 - nextpnr 0.11 reports no hold figure and no output buffer delay, so hold is
   not checked on any route and the permit's 10 ns to the pad is met only to
-  the I/O cell input (9.96 ns in run Q1). It also times `sample_clk_q` to
-  `sample_clk`, two clocks of one PLL, as unrelated clocks.
+  the I/O cell input. It also times `sample_clk_q` to `sample_clk`, two clocks
+  of one PLL, as unrelated clocks.
 - nextpnr inserts about 1,400 carry cells at the ends of carry chains (a
   constant carry-in or a used carry-out), about 2,800 LUT4 sites.
-- The permit's 10 ns from its registers to the pad is not met on the routed
-  image: 9.96 ns (run Q1) and 9.75 ns (run Q2) reach the I/O cell input,
-  which leaves 0.04 and 0.25 ns for the output buffer (External Interface
-  Timing, section 7).
+- The permit's 10 ns from its registers to the pad is not shown to be met on
+  the routed image: 7.73, 9.66 and 9.00 ns (seeds 1, 2 and 4) of commit
+  24773eb reach the I/O cell input, which leaves 2.27, 0.34 and 1.00 ns for
+  the output buffer, whose data sheet figure was not read. External Interface
+  Timing, section 7, still gives the figures of runs Q1 and Q2 (9.96 and 9.75
+  ns), with which the bound was not met.
 - SDRAM: a clock forwarded like the ADC clocks gives -1.1 ns of hold at the
   SDRAM, so it must be forwarded inverted, and the read capture phase then
   moves from 4.0 ns to about 9.0 ns, against the first setting of the
   Specification, section 2.2 (External Interface Timing, section 5).
 - A lane whose stable run reaches tap 0 or 127 is centred 36 taps from the
   run's inner end, which leaves -92 ps with the assumed capture window and
-  drift for runs under about 41 taps (External Interface Timing, section
-  2.2).
-- The timing stream input reaches its capture flops in the fabric after 6.3
-  to 6.7 ns of routing, not through an input register at the pad.
+  drift for runs under about 41 taps (External Interface Timing, section 2.2).
+- The timing stream input reaches its capture flops in the fabric after 6.3 to
+  7.2 ns of routing, not through an input register at the pad.
 - The LUT budget is projected at 85.9% with the recorder and boot control,
   against the 80% limit (Specification, section 4.5).
-- Only eight global lines can reach block RAM clock pins, and eight clocks
-  use them, four of them the DCSC inputs; the recorder's FIFO clock will need
-  a ninth (Clock Generation, section 5).
-- The two over flags of a channel share one threshold vote, so a
-  configuration upset in that vote reaches both until the next reload.
+- Only eight global lines can reach block RAM clock pins, and eight clocks use
+  them, four of them the DCSC inputs; the recorder's FIFO clock will need a
+  ninth (Clock Generation, section 5).
+- The two over flags of a channel share one threshold vote, so a configuration
+  upset in that vote reaches both until the next reload.
 - Back-to-back event datagrams leave 16 idle bytes between them rather than
   12, so an event takes about 576.5 us on the wire rather than 574.5 us.
+- `unit/sync_inputs` sees only synchronizers whose flops carry `async_reg`
+  or that it names, and it does not check what drives the reset input of a
+  reset synchronizer (the `ctrl` request of the sequencer is an OR of the host request and the
+  loss of the PLL_L lock).
+- Random start states are simulated only for the control unit
+  (`unit/control_startstate`); the top-level bench runs Verilator with
+  `--x-initial 0`, and the four-state run of the whole design is not run.
+- `phy_reset_n` is high from the end of configuration, and a PHY reset at
+  configuration rests on a board pull-down and on configuration lasting
+  longer than the PHY's minimum reset pulse (10 ms, assumed).
+- The `trigger_timing` testbench's `+test=all` selection, which no run script
+  uses, fails one register check, because the receiver case leaves
+  `TRIGGER_SOURCES` at 2.
 - If PLL_M stops rather than slows when the machine reference is lost (an
   assumption of the Specification, section 2.3), a write of `REFERENCE` 0
   cannot complete the glitchless switch, and only a reload restores
@@ -203,8 +243,8 @@ assertion in its refinement.
   increment, the coincidence channel count, the pending seconds); a
   configuration upset there reaches every copy until the next reload.
 - The two samples of the capture merge, the builder's read request and the
-  network queue's write port register are single; an upset there can spoil
-  one sample or one queued word.
+  network queue's write port register are single; an upset there can spoil one
+  sample or one queued word.
 - Each network queue holds four packets, so a burst of more than four ARP
   requests is partly dropped and counted.
 - The SDRAM capture phase, the RGMII delays and the ADC register map are
