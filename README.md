@@ -48,11 +48,10 @@ Other targets:
 ## Status
 
 This section is rewritten with every landing. Figures name the commit and run
-they come from. `make test`, the command that `.ci/run` calls, on a clean
-clone of commit ec63fcc with an empty home gave 75 passed and 1 failed in 12
-minutes on this machine, the failure being the known miss
-`top/protocol_reload` listed below. Later commits of this landing change the
-place-and-route target, which `make test` does not run, and documents only.
+they come from. `.ci/run`, which calls `make test` with an empty home, on a clean clone of
+commit 11de7a5 gave 75 passed and 1 failed in 11 minutes on this machine, the
+failure being the known miss `top/protocol_reload` listed below. Later
+commits of this landing change documents only.
 
 ### Met
 
@@ -113,16 +112,16 @@ are listed as equivalent with the reason in the table.
 
 ### Place and route
 
-runs/2026-12-23-full-pnr-4.md records the runs of this landing, on the
-netlist of commit 24773eb, and runs/2026-12-22-full-pnr-3.md those before it.
+runs/2026-12-23-full-pnr-4.md records the runs of this landing, on the netlist
+of commit 24773eb, and runs/2026-12-22-full-pnr-3.md those before it.
 Placement and routing are two nextpnr runs, so the routing run can use another
 router and other settings than the timing-driven placement (`make pnr`, and
-`make pnr REGIONS=off` without the region script). router2 brings the
-overused wires down to a few thousand and then oscillates on every placement,
-so the routing run uses router1. Without regions, seeds 1, 2 and 4 routed timing
-driven in 22, 70 and 19 minutes, and seed 3 did not finish in the session.
-Seeds 1 and 2 meet `sample_clk` (84.4 and 80.2 MHz), the first routes of the
-image that do, and seed 4 misses it by 0.6 MHz.
+`make pnr REGIONS=off` without the region script). router2 brings the overused
+wires down to a few thousand and then oscillates on every placement, so the
+routing run uses router1. Without regions, seeds 1, 2 and 4 routed timing
+driven in 22, 70 and 19 minutes, and seed 3 was stopped after 113 minutes with
+94,180 arcs left. Seeds 1 and 2 meet `sample_clk` (84.4 and 80.2 MHz), the
+first routes of the image that do, and seed 4 misses it by 0.6 MHz.
 
 With the regions the route does not finish. The sample path had filled 96% of
 the lower band of the first floorplan, and its 15-row stripes more than
@@ -155,7 +154,9 @@ beforehand made nextpnr stop with an assertion in its refinement.
   commit 24773eb all four seeds legalised in 12 to 16 minutes, and the cause
   of the earlier hang is not known.
 - Without the regions the image routes, but router2 never converges on it;
-  only router1 does.
+  only router1 does. router1 timing driven has not finished seed 3 on either
+  netlist: 100,879 arcs were left after 47 minutes on commit fb910c3, and
+  94,180 after 113 minutes on commit 24773eb, when it was stopped.
 - nextpnr leaves 1,100 to 1,700 copy cells outside their stripe on every full
   placement (1,465 to 1,575 on the four seeds of commit 24773eb).
   `scripts/region_repair.py` moves them back before routing, swapping with

@@ -29,9 +29,9 @@ The runs are listed in the following table. Each is one `make pnr` target.
 
 Seeds 1 and 4 routed completely, seed 1 in 22 minutes and seed 4 in 19 minutes
 of router1 (`Info: Routing complete.`), with the other runs of this record
-beside them on the machine. Seed 2 finished after 70 minutes of router1. Seed
-3 had 110,159 arcs left after 72 minutes and 95,408 after 100 minutes, and had
-not finished when this record was written.
+beside them on the machine. Seed 2 finished after 70 minutes of router1. Seed 3 had 110,159 arcs left after 72 minutes, 95,408 after 100
+minutes and 94,180 after 113 minutes, when it was stopped, so it has no
+timing figures.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seeds 1, 2, 4 of the last record |
 |---|---|---|---|---|---|---|
