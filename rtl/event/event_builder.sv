@@ -422,8 +422,10 @@ module event_builder
 
   assign {record_seconds, record_samples, record_pattern, record_source, record_lost, record_unsync} = record;
 
-  assign flags = {5'd0, event_bad != '0, marks[control_voted.datagram[1:0]][control_voted.datagram[5:2]],
-                  record_unsync};
+  logic [CHANNELS-1:0] datagram_marks;
+
+  assign datagram_marks = marks[control_voted.datagram[1:0]];
+  assign flags          = {5'd0, event_bad != '0, datagram_marks[control_voted.datagram[5:2]], record_unsync};
 
   always_comb begin
     case (control_voted.source)
