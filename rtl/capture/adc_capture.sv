@@ -173,8 +173,18 @@ module adc_capture
   tmr_vote #(.WIDTH(1)) aligned_vote (
     .a(write_aligned[0]), .b(write_aligned[1]), .c(write_aligned[2]), .q(aligned));
 
-  // status crossing to ctrl_clk, from flops because each decode can glitch
-  always_ff @(posedge sclk) aligned_status <= write_aligned;
+  // Status crossing to ctrl_clk, from flops because each decode can glitch.
+  // Each flop clears with its copy's reset, so the flag drops in a reset
+  // even while the bit clock is stopped.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_aligned_flag
+    logic flag = 1'b0;
+
+    always_ff @(posedge sclk or posedge sclk_reset[copy])
+      if (sclk_reset[copy]) flag <= 1'b0;
+      else                  flag <= write_aligned[copy];
+
+    assign aligned_status[copy] = flag;
+  end
 
   // gearbox and buffer write
   logic [ADC_CHANNELS-1:0][BUFFER_ENTRIES-1:0][15:0] xfer_entry;
@@ -208,8 +218,22 @@ module adc_capture
     .started_write, .started,
     .sample_data, .sample_residue, .sample_valid, .alarm, .status(sample_status_voted));
 
+  localparam int KEPT_BITS = $bits(phase_kept_t);
+
   // The status crosses to sclk from flops, because its fields are votes.
-  always_ff @(posedge sample_clk) sample_status <= sample_status_voted;
+  // All but the kept result clear in the sample domain reset, as their
+  // sources do, also while sample_clk is stopped.
+  logic [31:KEPT_BITS]  status_running = '0;
+  logic [KEPT_BITS-1:0] status_kept    = '0;
+
+  always_ff @(posedge sample_clk or posedge sample_reset[0])
+    if (sample_reset[0]) status_running <= '0;
+    else                 status_running <= sample_status_voted[31:KEPT_BITS];
+
+  always_ff @(posedge sample_clk)
+    status_kept <= sample_status_voted[KEPT_BITS-1:0];
+
+  assign sample_status = {status_running, status_kept};
 
   capture_start clock_start (
     .clk(sample_clk), .reset(sample_reset), .started, .alive_sclk(alive_count[1]),

@@ -18,7 +18,7 @@ module control_bridge_near_copy
   input  logic         expired,          // the shared access timer ran out
   input  near_state_t  other_1,
   input  near_state_t  other_2,
-  output near_state_t  state,
+  output near_state_t  state = '0,
   output logic         load,
   output logic         answer,
   output answer_kind_t answer_kind
@@ -74,7 +74,7 @@ module control_bridge_far_copy
   input  logic       ready,
   input  far_state_t other_1,
   input  far_state_t other_2,
-  output far_state_t state
+  output far_state_t state = '0
 );
 
   far_state_t voted;

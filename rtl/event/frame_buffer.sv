@@ -12,7 +12,7 @@ module frame_write_copy
 
   input  frame_write_state_t           other_1,
   input  frame_write_state_t           other_2,
-  output frame_write_state_t           state,
+  output frame_write_state_t           state = '0,
 
   // own copies of the protected inputs
   input  logic                         write,
@@ -20,7 +20,7 @@ module frame_write_copy
   input  logic [2:0]                   request_datagram,
   input  logic [FRAME_OFFSET_BITS-1:0] request_offset,
 
-  output logic [2:0]                   committed_gray,
+  output logic [2:0]                   committed_gray = '0,
   output logic                         acknowledge,
   output frame_write_control_t         control
 );
@@ -163,7 +163,7 @@ module frame_read_copy
 
   input  frame_read_state_t            other_1,
   input  frame_read_state_t            other_2,
-  output frame_read_state_t            state,
+  output frame_read_state_t            state = '0,
 
   // own copies of the protected inputs
   input  logic [2:0]                   committed_gray,
@@ -174,7 +174,7 @@ module frame_read_copy
   // datapath flag from the decoder
   input  logic                         scrub_found,
 
-  output logic [2:0]                   freed_gray,
+  output logic [2:0]                   freed_gray = '0,
   output logic                         request,
   output logic [2:0]                   request_datagram,
   output logic [FRAME_OFFSET_BITS-1:0] request_offset,
@@ -580,7 +580,7 @@ module frame_buffer
   logic [FRAME_ADDRESS_BITS-1:0] double_address;
   logic                          double_found;
   logic [3:0]                    doubles_read;
-  logic [3:0]                    doubles_gray;
+  logic [3:0]                    doubles_gray = '0;
   (* async_reg = "true" *) logic [3:0] doubles_meta = '0;
   (* async_reg = "true" *) logic [3:0] doubles_synced = '0;
   logic [3:0]                    doubles_seen;

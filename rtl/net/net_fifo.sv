@@ -23,7 +23,7 @@ module net_fifo_write_copy
   input  logic [SLOT_POINTER_BITS-1:0] read_gray,
   input  logic                         reader_alive,
   input  logic                         reader_ready,
-  output fifo_write_state_t            state
+  output fifo_write_state_t            state = '0
 );
 
   fifo_write_state_t            voted;
@@ -102,10 +102,10 @@ module net_fifo_read_copy
   input  logic                         take,
   input  logic                         done,
   input  logic                         header_good,
-  output fifo_read_state_t             state,
+  output fifo_read_state_t             state = '0,
   output logic                         ready,
-  output logic                         alive,
-  output logic                         cleared
+  output logic                         alive = 1'b0,
+  output logic                         cleared = 1'b0
 );
 
   fifo_read_state_t voted;

@@ -55,7 +55,7 @@ module net_event_cross #(
 );
 
   // source
-  logic                 toggle;
+  logic                 toggle = 1'b0;
   logic                 valid;
   logic [CODE_BITS-1:0] held;
 

@@ -174,8 +174,17 @@ module timing_trigger
   tmr_vote #(.WIDTH(1)) unsync_vote (.a(unsync_copies[0]), .b(unsync_copies[1]), .c(unsync_copies[2]), .q(unsync));
 
   // The status crossing to ctrl_clk takes one flop per copy, because the
-  // decode of each copy can glitch.
-  always_ff @(posedge sample_clk) unsync_status <= unsync_copies;
+  // decode of each copy can glitch. Each flop is set by its copy's reset,
+  // as the decode is, also while sample_clk is stopped.
+  for (genvar k = 0; k < 3; k++) begin : g_unsync_flag
+    logic flag = 1'b1;
+
+    always_ff @(posedge sample_clk or posedge reset[k])
+      if (reset[k]) flag <= 1'b1;
+      else          flag <= unsync_copies[k];
+
+    assign unsync_status[k] = flag;
+  end
   tmr_vote #(.WIDTH(1)) dump_vote (.a(dump_copies[0]), .b(dump_copies[1]), .c(dump_copies[2]), .q(beam_dump));
 
   // count modulo 80 from the count modulo 16 and the kept count modulo 5
