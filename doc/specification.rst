@@ -222,8 +222,13 @@ otherwise. Until the automatic switch is built it starts on the clock that
 Every crossing between the clocks above is listed in the following table.
 "Sync" is the triplicated two-flop synchronizer ``tmr_sync``, voted after the
 synchronizer. Every line into a synchronizer is a flop output of the launching
-clock, because a decode of several bits can glitch, and
-``tests/unit/sync_inputs`` checks this on the elaborated design. A bound is the largest
+clock, because a decode of several bits can glitch. That launching flop has a
+start value, and where its source clears in a domain reset it clears with the
+same reset, asynchronously, so the capturing side sees the reset also while the
+launching clock is stopped or has never run. The flops that keep their value
+through a domain reset by design (settings, host command toggles, the frame
+marker) are the exceptions. ``tests/unit/sync_inputs`` checks these rules on
+the elaborated design. A bound is the largest
 routed delay from the launching register to the first capturing register, read
 from the routed design at the release.
 Paths between clocks of one PLL are timed as ordinary paths and are not listed.

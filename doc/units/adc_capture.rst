@@ -587,8 +587,8 @@ table.
        with the lanes uncalibrated and possibly the ADC still in its test
        pattern, and the host must send ``ALIGN`` again.
        The buffer valid bits clear, so ``sample_valid`` drops within four
-       ``sample_clk`` cycles. Taps, positions, settings and the calibration
-       stay, so the frame is searched again after the reset and samples return
+       ``sample_clk`` cycles. Taps, positions, settings, the host command
+       toggles and the calibration stay, so the frame is searched again after the reset and samples return
        at the same latency. The marker has no reset and keeps its level, so
        the read side sees no mark until the frame is locked again, and no
        alarm is raised. ``sclk`` keeps running.
