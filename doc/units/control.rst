@@ -904,6 +904,13 @@ named in its ``run`` script.
        start values and in Verilator with 24 random start states: the
        sequencer never sees an unknown lock, every domain is released once,
        and the reset count, ``RESET_COUNT`` and the session field are 0
+   * - ``tests/unit/top_fourstate``
+     - the whole ``blm_top`` from configuration in Icarus with unknown start
+       values, the oscillator and RXC running and both ADCs silent: from 4 us
+       every output is 0 or 1 at every 2 ns sample and at every TXC edge, no
+       inout pin is unknown and ``permit`` stays low. An open and an execute
+       over RGMII read ``STATUS`` (both ADCs not aligned, both ADC domains in
+       reset) and ``RESET_COUNT`` (0), and every answer nibble is known
    * - ``tests/unit/control_protocol``
      - through ``control_top`` with a network and domain stand-in: open,
        execute, replay, sequence errors, unknown sessions, stop at the first
