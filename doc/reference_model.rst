@@ -339,13 +339,15 @@ documents give are kept as well.
 ``tests/top/run`` builds the self-checks and the Verilator model in
 ``build/top``, or in the folder given with ``--build``, and runs the named
 scenarios, or all of them, or with ``--short`` the set marked short. With
-``--long`` every scenario runs its long form. Each prints a PASS or FAIL
-line, and the run ends with ``N passed, N failed``. The ``harness_``
-scenarios check the testbench models against C++ peers without the design,
-and each of them contains a case that must be seen to fail (a lane pushed
-past half a bit, a TXC without its quarter period). The protocol scenarios
-list ``tests/cases`` through ``BLM_ROOT``, which the run script sets. The
-scenarios are listed in the following table.
+``--long`` every scenario runs its long form. The model is built with
+``--x-initial unique``, so flops without an initializer start at 0, or at
+random values in a bench whose context is given ``+verilator+rand+reset+2``.
+Each prints a PASS or FAIL line, and the run ends with
+``N passed, N failed``. The ``harness_`` scenarios check the testbench models
+against C++ peers without the design, and each of them contains a case that
+must be seen to fail (a lane pushed past half a bit, a TXC without its quarter
+period). The protocol scenarios list ``tests/cases`` through ``BLM_ROOT``,
+which the run script sets. The scenarios are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +438,22 @@ scenarios are listed in the following table.
        values of Specification 3.4, kept settings, the other ADC aligned, no
        phase alarm. Long form: ADC A held in reset by its stopped bit clock,
        status 2 in the reset and an access in the first cycle after it
+   * - ``adc_stop_reset``
+     - yes
+     - both ADCs aligned (``STATUS`` [6:5] 11, ``BLIND`` 0), then one ADC
+       stops its bit clock, frame clock and lanes, and a host reset of its
+       domain is written 2 or 20 us later. 60 and 180 us after the write its
+       aligned bit reads 0, the other ADC's reads 1 and ``BLIND`` shows its
+       eight channels. Each ADC and both gaps, in four copies of the kept
+       bench
+   * - ``adc_absent``
+     - yes
+     - PLL_SYS and PLL_L lock and no ADC pin ever toggles, the delay mapping
+       pulse included. From zero start values and from four random ones
+       (``+verilator+rand+reset+2``, seeds 1 to 4) the first access reads
+       ``STATUS`` [6:5] 0, ``REFERENCE`` 0 and ``BLIND`` ``0xFFFF``. Long
+       form: seeds 5 to 12, and ``STATUS`` again at 2.2 ms with both ADC
+       clocks flagged out of band
    * - ``phy_reset``
      - yes
      - ``phy_reset_n`` high from the first ``eth_tx_clk`` edges after
@@ -604,6 +622,15 @@ the rule they check and what was seen.
      - ``STATUS`` reads ``0x00000007`` (aligned, calibrated, frame locked,
        samples not yet valid) in the first cycle after the bridge sees the
        release of ADC A held in reset by its stopped clock
+   * - ``adc_absent``, long form
+     - ``REFERENCE`` is 0 from configuration, so the sample domain is
+       released on PLL_L (Control Unit 7)
+     - with random start values of seed 9, ``REFERENCE`` reads 1 at the first
+       access, the sample domain waits for PLL_M, which has no reference, and
+       ``BLIND`` is answered with status 2. The write strobe of ``REFERENCE``
+       has no initializer and starts at 1. Verilator applies the ``ctrl``
+       reset, asserted from time zero, only at the first ``ctrl_clk`` edge,
+       and the setting takes the write on that edge
    * - ``back_to_back``, long form
      - the new slot arms 1,024 samples after its first sample, which is
        A + 1,025 or A + 1,026, so a candidate at A + 2,050 is accepted

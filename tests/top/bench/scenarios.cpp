@@ -129,6 +129,8 @@ int main(int argc, char** argv) {
       {"protocol_reload", true, protocol_reload},
       {"staging", true, staging},
       {"domain_resets", true, domain_resets},
+      {"adc_stop_reset", true, adc_stop_reset},
+      {"adc_absent", true, adc_absent},
       {"phy_reset", true, phy_reset},
       {"timing_phase", true, timing_phase},
       {"upsets", true, upsets},
