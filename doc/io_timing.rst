@@ -20,9 +20,12 @@ report.
 -----------
 
 Routed figures are read from runs Q1 and Q2 of the full place and route (Full
-place and route, 2026-12-22, section 1). Both runs route one placement of the
-netlist of commit ``fb910c3``, and that placement has no placement regions, so
-every routed figure in this document is one without the regions. The regions
+place and route, 2026-12-22, section 1), except for the permit of section 7,
+which is read from seeds 1, 3 and 4 of the netlist of commit ``d89af2a``
+(Full place and route after the crossing status mends, 2026-12-23, section
+1). Runs Q1 and Q2 route one placement of the netlist of commit ``fb910c3``.
+None of these placements has placement regions, so every routed figure in
+this document is one without the regions. The regions
 put the three copies of a protected block into separate stripes, so a path
 that starts in a copy, such as the permit vote or the marker samplers, will
 change when they are applied.
@@ -531,19 +534,14 @@ following table, in nanoseconds.
    * - Bound from the launching edge to the pad
      - 10.0
      - Beam-Loss Digitizer Specification, section 2.4
-   * - Monitor flag to the I/O cell input, run Q1
-     - 9.96
-     - routed, no regions
-   * - Of which clock-to-Q, two LUT levels and routing, run Q1
-     - 0.40, 0.36, 9.20
-     - routed. The last route, from the vote to the pad, is 4.89 over 78
-       columns
-   * - Monitor flag to the I/O cell input, run Q2
-     - 9.75
-     - routed, no regions
-   * - Permit register to the I/O cell input
-     - at most 8.87 (Q1), 9.35 (Q2)
-     - routed, no regions
+   * - Launching flop to the I/O cell input, seeds 1, 3 and 4
+     - 9.38, 8.28, 7.64
+     - routed, no regions, netlist of commit d89af2a. The pin is reached
+       from both clocks, so the crossing check gives one upper bound
+   * - Of which clock-to-Q, two LUT levels and routing, seed 4
+     - 0.40, 0.36, 6.88
+     - routed, from a clock monitor flag. The last route, from the vote at
+       column 69 to the pad, is 3.73
    * - Clock insertion delay to the launching flops
      - not reported
      - \-
@@ -551,14 +549,15 @@ following table, in nanoseconds.
      - not read
      - data sheet not read
    * - Margin to the bound
-     - 0.04 - tOB (Q1), 0.25 - tOB (Q2)
-     - not met
+     - 0.62 - tOB (seed 1), 1.72 - tOB (seed 3), 2.36 - tOB (seed 4)
+     - not shown met
 
-An LVCMOS33 output buffer with slow slew takes far longer than 0.25 ns, so the
-bound is not met in either run, and the shortfall needs the data sheet figure.
-The route from the vote to the pad is the largest item. The floorplan places
-the permit unit in the bottom band while the pad is at the top of the left
-side, so the regions will lengthen this path rather than shorten it.
+An LVCMOS33 output buffer with slow slew normally takes more than 0.6 ns, so
+seed 1 is not expected to meet the bound, and whether seeds 3 and 4 meet it
+depends on the data sheet figure. The route from the vote to the pad is the largest item. The
+floorplan places the permit unit in the bottom band while the pad is at the
+top of the left side, so the regions will lengthen this path rather than
+shorten it.
 
 8 Slow Interfaces
 =================
