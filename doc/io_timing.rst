@@ -21,7 +21,7 @@ report.
 
 Routed figures are read from runs Q1 and Q2 of the full place and route (Full
 place and route, 2026-12-22, section 1), except for the permit of section 7,
-which is read from seeds 1, 3 and 4 of the netlist of commit ``d89af2a``
+which is read from seeds 1 to 4 of the netlist of commit ``d89af2a``
 (Full place and route after the crossing status mends, 2026-12-23, section
 1). Runs Q1 and Q2 route one placement of the netlist of commit ``fb910c3``.
 None of these placements has placement regions, so every routed figure in
@@ -534,8 +534,8 @@ following table, in nanoseconds.
    * - Bound from the launching edge to the pad
      - 10.0
      - Beam-Loss Digitizer Specification, section 2.4
-   * - Launching flop to the I/O cell input, seeds 1, 3 and 4
-     - 9.38, 8.28, 7.64
+   * - Launching flop to the I/O cell input, seeds 1 to 4
+     - 9.38, 5.31, 8.28, 7.64
      - routed, no regions, netlist of commit d89af2a. The pin is reached
        from both clocks, so the crossing check gives one upper bound
    * - Of which clock-to-Q, two LUT levels and routing, seed 4
@@ -549,12 +549,13 @@ following table, in nanoseconds.
      - not read
      - data sheet not read
    * - Margin to the bound
-     - 0.62 - tOB (seed 1), 1.72 - tOB (seed 3), 2.36 - tOB (seed 4)
+     - 0.62 - tOB (seed 1), 4.69 - tOB (seed 2), 1.72 - tOB (seed 3),
+       2.36 - tOB (seed 4)
      - not shown met
 
 An LVCMOS33 output buffer with slow slew normally takes more than 0.6 ns, so
-seed 1 is not expected to meet the bound, and whether seeds 3 and 4 meet it
-depends on the data sheet figure. The route from the vote to the pad is the largest item. The
+seed 1 is not expected to meet the bound, and whether the other seeds meet
+it depends on the data sheet figure. The route from the vote to the pad is the largest item. The
 floorplan places the permit unit in the bottom band while the pad is at the
 top of the left side, so the regions will lengthen this path rather than
 shorten it.

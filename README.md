@@ -72,7 +72,7 @@ commits of this landing change documents only.
 | Short four-state run of the whole design | Icarus from unknown start values with the ADC clocks absent: no unknown output from 4 us to 12.35 us, `STATUS` and `RESET_COUNT` read over RGMII with every bit known | `unit/top_fourstate` |
 | Protocol models | both Murphi models pass; every planted-bug variant fails | `make model`, runs/model.md |
 | Every clock on a global line | 14 clocks, the 8 that reach block RAM or a DCSC on lines 0 to 7, also after the routing run reloads the placement | `scripts/check_globals.py`, runs/2026-12-23-full-pnr-4.md |
-| Complete route of the whole image, without the regions | netlist of commit d89af2a, static placer, router1 timing driven (`make pnr REGIONS=off`): seeds 1, 3 and 4 routed in 53, 20 and 37 minutes, all 14 clocks on their global lines, the configuration of seed 3 packs with `ecppack` | runs/2026-12-23-full-pnr-5.md, section 1 |
+| Complete route of the whole image, without the regions | netlist of commit d89af2a, static placer, router1 timing driven (`make pnr REGIONS=off`): seeds 1, 2, 3 and 4 routed in 53, 108, 20 and 37 minutes (seed 2 in a second run of its route with a longer limit), all 14 clocks on their global lines, the configuration of seed 3 packs with `ecppack` | runs/2026-12-23-full-pnr-5.md, section 1 |
 | Routed clock crossings, without the regions | seed 4 of the netlist of commit d89af2a: the 27 rows of the crossing table (Specification, section 2.4) read, 23 crossing clock pairs checked, none unlisted and no bound exceeded; the permit row is met only to the I/O cell input (7.64 ns against 10 ns to the pad) | `scripts/check_crossings.py`, `unit/crossings_check`, runs/2026-12-23-full-pnr-5.md |
 | Placement with the three regions | three bands of 9- and 10-row stripes, netlist of commit d89af2a, seeds 1 to 4: the repair moved 1,350, 1,529, 1,364 and 1,452 stray copy cells back, after which none is outside its stripe and no two copies are closer than 2 rows (the 1,068 carry cells that nextpnr inserts into copy chains included) | `check_regions.py` on the repaired placements, `unit/regions_place`, runs/2026-12-23-full-pnr-5.md, section 2 |
 
@@ -81,7 +81,7 @@ commits of this landing change documents only.
 | Item | State |
 |---|---|
 | Place and route of the whole image with the regions | placed in three bands and repaired on seeds 1 to 4 (netlist of commit d89af2a); router1 had routed 62,428 to 89,384 of about 278,700 arcs when the runs were stopped at 45 minutes, the rate of the earlier 90-minute runs, so no route with the regions exists (see "Place and route" below) |
-| Clock targets on the routed image | netlist of commit d89af2a, without regions, routed timing driven, seeds 1, 3 and 4 (seed 2 stopped at 100 minutes with 2,209 arcs left): `sample_clk` 77.0, 77.5 and 75.9 MHz against 80, `adc_a_sclk` 106.2, 138.2 and 118.1 against 140 and `eth_tx_clk` 110.5, 112.1 and 116.9 against 125 missed on every seed; `adc_b_sclk`, `eth_rx_clk`, `ctrl_clk`, `sdram_clk` and `sample_clk_q` met. The timing stream reaches its four capture flops with a spread of 0.59 and 0.62 ns against 0.50 ns on seeds 1 and 3, and seed 3's frame buffer reset request into `eth_tx_clk` takes 8.01 ns against 8.00, so the crossing check fails those routes. Hold is not reported by nextpnr 0.11 and is not checked |
+| Clock targets on the routed image | netlist of commit d89af2a, without regions, routed timing driven, seeds 1 to 4: `sample_clk` 77.0, 73.8, 77.5 and 75.9 MHz against 80, `adc_a_sclk` 106.2, 124.3, 138.2 and 118.1 against 140 and `eth_tx_clk` 110.5, 122.7, 112.1 and 116.9 against 125 missed on every seed; `adc_b_sclk`, `eth_rx_clk`, `ctrl_clk`, `sdram_clk` and `sample_clk_q` met. The timing stream reaches its four capture flops with a spread of 0.59 and 0.62 ns against 0.50 ns on seeds 1 and 3, and the frame buffer reset request into `eth_tx_clk` takes 8.38 and 8.01 ns against 8.00 on seeds 2 and 3, so the crossing check fails those three routes. Hold is not reported by nextpnr 0.11 and is not checked |
 | LUT use | 62,721 LUT4 sites (50,815 LUT4 and 5,953 CCU2C), 75.0% of 83,640, at commit d89af2a; 65,525 TRELLIS_COMB after packing (78%); 44,890 flops, 109 DP16KD, 96 MULT18X18D. The requirements' unit table totals 50,000; 71,833 LUT4 (85.9%) projected with the recorder and boot control at commit fb910c3, against the 80% limit (Specification, section 4.5) |
 | Post-mortem recorder and SDRAM controller | not built; pins held idle (`sdram_clk` and `sdram_cke` low, `sdram_cs_n` high, data tri-stated) |
 | Flash, trial boot, golden fallback, reload, SEDGA | not built; `flash_csn` high, `reload_n` high, boot count tied to 0 |
@@ -124,8 +124,9 @@ placement (`make pnr`, and `make pnr REGIONS=off` without the region script).
 router2 brings the overused wires down to a few thousand and then oscillates
 on every placement, so the routing run uses router1. Without regions, seeds 1,
 3 and 4 of commit d89af2a routed timing driven in 53, 20 and 37 minutes, and
-seed 2 was stopped at 100 minutes with 2,209 arcs left. No seed meets
-`sample_clk` (75.9 to 77.5 MHz), where seeds 1 and 2 of commit 24773eb did
+seed 2 was stopped at 100 minutes with 2,209 arcs left and routed in 108
+minutes when its route was run again with a longer limit. No seed meets
+`sample_clk` (73.8 to 77.5 MHz), where seeds 1 and 2 of commit 24773eb did
 (84.4 and 80.2 MHz), and the worst paths differ from seed to seed and do not
 pass through the logic changed between the two.
 
@@ -164,18 +165,19 @@ beforehand made nextpnr stop with an assertion in its refinement.
   only router1 does, and not on every seed within 100 minutes. Seed 3 was
   stopped on commits fb910c3 and 24773eb (94,180 arcs left after 113 minutes)
   and routed in 20 minutes on commit d89af2a, where seed 2, which had routed
-  in 70 minutes, was stopped at 100 minutes with 2,209 arcs left.
+  in 70 minutes, was stopped at 100 minutes with 2,209 arcs left and needed
+  108 minutes.
 - nextpnr leaves 1,100 to 1,700 copy cells outside their stripe on every full
   placement (1,350 to 1,529 on the four seeds of commit d89af2a).
   `scripts/region_repair.py` moves them back before routing, swapping with
   datapath cells where a stripe is full, and the result is checked, but it is
   a repair after the placer, not a placer guarantee.
 - On the routed image without regions `adc_a_sclk` (106.2 to 138.2 MHz),
-  `eth_tx_clk` (110.5 to 116.9 MHz) and `sample_clk` (75.9 to 77.5 MHz) miss
-  their targets on every routed seed of commit d89af2a, mostly on routing
+  `eth_tx_clk` (110.5 to 122.7 MHz) and `sample_clk` (73.8 to 77.5 MHz) miss
+  their targets on every seed of commit d89af2a, mostly on routing
   (runs/2026-12-23-full-pnr-5.md). The best figures of any route so far are
-  138.2 MHz for `adc_a_sclk` (seed 3 of commit d89af2a), 116.9 MHz for
-  `eth_tx_clk` (seed 4 of commit d89af2a) and 84.4 MHz for `sample_clk` (seed
+  138.2 MHz for `adc_a_sclk` (seed 3 of commit d89af2a), 122.7 MHz for
+  `eth_tx_clk` (seed 2 of commit d89af2a) and 84.4 MHz for `sample_clk` (seed
   1 of commit 24773eb), whose worst path moves between channels, capture
   buffers and setting banks from seed to seed.
   The causes in the worst paths have not been worked on yet. The ADC domains'
@@ -189,12 +191,13 @@ beforehand made nextpnr stop with an assertion in its refinement.
   ties them). The ADC lane bank's word select takes five LUT levels. Out of
   context the ADC capture's `adc_x_sclk` reaches 165 to 175 MHz against a 187
   MHz goal (168.5 MHz at commit d89af2a); the other units meet their goals.
-- `scripts/check_crossings.py` fails the routes of seeds 1 and 3 without
+- `scripts/check_crossings.py` fails the routes of seeds 1, 2 and 3 without
   regions of commit d89af2a: the timing stream reaches its four capture flops
-  with a spread of 0.59 and 0.62 ns against 0.50 ns (0.94 ns on seed 4 of
-  commit 24773eb), because nothing holds the four flops together near the
-  pad, and on seed 3 the frame buffer's reset request into `eth_tx_clk` takes
-  8.01 ns against 8.00 ns (8.06 ns on run N4 of an earlier record). Nothing
+  with a spread of 0.59 and 0.62 ns against 0.50 ns on seeds 1 and 3 (0.94 ns
+  on seed 4 of commit 24773eb), because nothing holds the four flops together
+  near the pad, and on seeds 2 and 3 the frame buffer's reset request into
+  `eth_tx_clk` takes 8.38 and 8.01 ns against 8.00 ns (8.06 ns on run N4 of
+  an earlier record). Nothing
   holds either near its destination.
 - nextpnr 0.11 reports no hold figure and no output buffer delay, so hold is
   not checked on any route and the permit's 10 ns to the pad is met only to
@@ -203,8 +206,8 @@ beforehand made nextpnr stop with an assertion in its refinement.
 - nextpnr inserts about 1,400 carry cells at the ends of carry chains (a
   constant carry-in or a used carry-out), about 2,800 LUT4 sites.
 - The permit's 10 ns from its registers to the pad is not shown to be met on
-  the routed image: 9.38, 8.28 and 7.64 ns (seeds 1, 3 and 4) of commit
-  d89af2a reach the I/O cell input, which leaves 0.62, 1.72 and 2.36 ns for
+  the routed image: 9.38, 5.31, 8.28 and 7.64 ns (seeds 1 to 4) of commit
+  d89af2a reach the I/O cell input, which leaves 0.62, 4.69, 1.72 and 2.36 ns for
   the output buffer, whose data sheet figure was not read (External
   Interface Timing, section 7).
 - SDRAM: a clock forwarded like the ADC clocks gives -1.1 ns of hold at the
